@@ -1,0 +1,257 @@
+Interface specification
+=======================
+
+This page gives everything that is seen at the ports and registers of
+``dab_sync`` and of its partition ``dab_branch``: the ports, the handshakes,
+the register map, what each reset does at the ports, and the outcome wherever
+two requests can meet on one address or resource. The function behind the
+ports is specified in the design specification (``doc/specification.rst``).
+
+Clocks and timing reference
+---------------------------
+
+Every port but the clocks, the resets and ``scan_*`` is synchronous. Inputs
+are sampled at the rising edge of their clock and outputs change after it.
+``clk_axi`` runs at half the rate of ``clk_core`` with a fixed phase: each
+rising edge of ``clk_axi`` coincides with a rising edge of ``clk_core``. Port
+budgets count from the mean clock arrival at the block's registers.
+
+Top-level ports
+---------------
+
+================================ ===== ===== ========== =====================================
+Port                             Dir   Width Clock      Function
+================================ ===== ===== ========== =====================================
+``clk_core``                     in    1                core clock, 116.736 MHz
+``clk_axi``                      in    1                AXI clock, 58.368 MHz
+``scan_clk``                     in    1                scan shift clock, 25 MHz
+``rst_core_n``                   in    1     clk_core   core reset, low active
+``rst_axi_n``                    in    1     clk_axi    AXI reset, low active
+``smpN_i``, ``smpN_q``           in    12    clk_core   sample of branch N (0 to 3), signed
+``smpN_valid``                   in    1     clk_core   sample strobe of branch N
+``sb_data``                      out   16    clk_core   two signed soft values, real part in
+                                                        [15:8]
+``sb_valid``                     out   1     clk_core   ``sb_data`` holds a beat
+``sb_ready``                     in    1     clk_core   sink takes the beat
+``sym_strobe``                   out   1     clk_core   beat carries output position 0
+``s_axi_awaddr``                 in    8     clk_axi    write address (byte)
+``s_axi_awvalid``, ``_awready``  in,   1     clk_axi    write address handshake
+                                 out
+``s_axi_wdata``                  in    32    clk_axi    write data
+``s_axi_wstrb``                  in    4     clk_axi    byte enables
+``s_axi_wvalid``, ``_wready``    in,   1     clk_axi    write data handshake
+                                 out
+``s_axi_bresp``                  out   2     clk_axi    write response
+``s_axi_bvalid``, ``_bready``    out,  1     clk_axi    write response handshake
+                                 in
+``s_axi_araddr``                 in    8     clk_axi    read address (byte)
+``s_axi_arvalid``, ``_arready``  in,   1     clk_axi    read address handshake
+                                 out
+``s_axi_rdata``                  out   32    clk_axi    read data
+``s_axi_rresp``                  out   2     clk_axi    read response
+``s_axi_rvalid``, ``_rready``    out,  1     clk_axi    read data handshake
+                                 in
+``scan_en``                      in    1     static     scan shift enable
+``scan_mode``                    in    1     static     scan mode: clock muxes, reset bypass
+``scan_in``, ``scan_out``        in,   8     scan_clk   scan chains
+                                 out
+================================ ===== ===== ========== =====================================
+
+In the functional mode ``scan_en`` and ``scan_mode`` are 0. In ``shift``
+both are 1 and every flop shifts on ``scan_clk``.
+
+Sample inputs
+^^^^^^^^^^^^^
+
+A branch's sample is taken at a rising edge of ``clk_core`` at which its
+``smpN_valid`` is high. Strobes are expected every 57 cycles, all branches at
+a fixed phase to each other. After a core reset the first strobe of any
+enabled branch starts slot 0, and each later slot of 57 cycles takes the last
+sample that arrived in it. A missing strobe gives a zero sample for that slot
+and sets the branch's ``missed`` flag. A second strobe in one slot replaces the
+first sample.
+
+Soft-bit stream
+^^^^^^^^^^^^^^^
+
+A beat transfers at a rising edge of ``clk_core`` at which ``sb_valid`` and
+``sb_ready`` are both high. ``sb_data`` and ``sym_strobe`` hold while
+``sb_valid`` is high and ``sb_ready`` is low. ``sb_ready`` may change in any
+cycle, and no beat is lost or repeated when it does. Each data symbol gives
+1,536 beats in output position order, and ``sym_strobe`` is high on the first
+of them. A soft value of 0 means that no decision is possible (a carrier lost
+to an overrun in the previous symbol).
+
+The sink must take the 1,536 beats of a symbol within about 15,800 cycles of
+the symbol's first ``sb_valid`` (an average of one beat in 10 cycles). A sink
+that is slower makes the branches overrun: the rest of that symbol is
+dropped, ``STATUS.overrun`` is set, and the next symbol starts with an exact
+``sym_strobe``.
+
+AXI4-Lite slave
+^^^^^^^^^^^^^^^
+
+The slave has 32-bit data and 8-bit byte addresses, of which bits [1:0] are
+ignored. It handles one write and one read at a time, each independently of
+the other.
+
+- ``awready`` and ``wready`` are high while the slave waits for a write. Each
+  falls after its own handshake. The write takes effect at the rising edge
+  after the later of the two handshakes, and ``bvalid`` rises after that same
+  edge. Both readies rise again in the cycle after the B handshake.
+- ``arready`` is high while the slave waits for a read, and falls after the
+  handshake. The register is sampled at the next rising edge, where
+  ``rdata`` and ``rvalid`` are loaded. ``arready`` rises again in the cycle
+  after the R handshake.
+- ``bresp`` and ``rresp`` are OKAY (0) for an address in the register map and
+  SLVERR (2) for any other. A read of an unmapped address returns 0. A write
+  to a read-only register is ignored and answered OKAY.
+- ``wstrb`` selects the bytes written in every register with writable bits.
+
+Register map
+------------
+
+============ =========== ======== ====== ============================================
+Offset       Name        Access   Reset  Fields
+============ =========== ======== ====== ============================================
+0x00         ID          RO       see    [31:0] 0xDAB50001
+0x04         CTRL        RW       0xF0   [0] run, [7:4] branch_mask, [8] acq_gi,
+                                         [9] track
+0x08         FREQ        RW       0      [23:0] host frequency word, signed, 0.1221 Hz
+                                         a unit
+0x0C         SOFT        RW       8      [4:0] soft_shift
+0x10         NULL        RW       4      [3:0] null threshold ``thr`` in sixteenths
+0x14         COMMIT      WO       0      [0] write 1 to commit; reads 0
+0x18         STATUS      RO, W1C  0      [0] frame_lock, [3:1] state, [4] load_pending,
+                                         [5] overrun (W1C), [9:6] missed per branch
+                                         (W1C), [15:12] peak_count
+0x1C         LOOP        RO       0      [23:0] loop correction ``L``, signed
+0x20         PEAK        RO       0      [10:0] shared peak tap ``s``, [24:16] window
+                                         move ``D``, signed
+0x24         PRS_CYCLES  RO       0      [15:0] cycles from the end of the last PRS
+                                         window to the last enabled branch's
+                                         ``cir_done``
+0x28 - 0x34  PEAK_PWR0-3 RO       0      [31:0] ``cir_peak_pwr`` of branch 0 to 3
+0x38         CARRIERS    RO       0      [10:0] beats sent since the last strobe
+============ =========== ======== ====== ============================================
+
+``state`` is 0 IDLE, 1 SEARCH, 2 ACQ, 3 FINE, 4 TRACK. ``peak_count``
+counts shared-peak results modulo 16. ``CARRIERS`` counts the beats that have left the
+block since the last beat with ``sym_strobe``, that one included, so it reads
+1,536 once a symbol is complete.
+
+CTRL, FREQ, SOFT and NULL reach the core only through the commit described
+in the design specification, section Configuration. ``load_pending`` shows a
+commit that has not yet been loaded. STATUS, LOOP, PEAK, PRS_CYCLES, PEAK_PWR
+and CARRIERS are owned by the core and read as their reset values while the
+core is in reset.
+
+Where requests meet
+-------------------
+
+============================================ ==========================================
+Case                                         Outcome
+============================================ ==========================================
+A read and a write of one register complete  The read returns the value before the
+their handshakes at the same edge            write.
+A host write of 1 to a W1C bit in the cycle  The bit stays set. The update wins.
+in which the core sets it
+A commit and a frame start in the same core  The frame start loads the committed set as
+cycle                                        it was before this commit, and the load
+                                             stays pending for the next frame start.
+A commit while a load is pending             The committed set is replaced, and the
+                                             next load takes the newer set.
+Configuration writes after a commit and      The pending load takes the committed set,
+before the frame start                       not the new writes.
+An AXI reset while a load is pending         The pending load is cleared. The core keeps
+                                             its shadow copies.
+A core reset while the host writes           The writes complete normally. The core
+                                             loads the committed set at once after the
+                                             reset.
+``sb_ready`` falls in the cycle in which a   No beat is taken. ``sb_data`` holds.
+beat is offered
+The sink stalls for long                     The readout is withheld while fewer than
+                                             16 FIFO entries are free. No beat is lost
+                                             until the next window starts, which ends
+                                             the symbol as an overrun.
+A sample strobe is missing                   The slot's sample is zero, ``missed`` is
+                                             set for the branch, the timing of every
+                                             branch is unchanged.
+============================================ ==========================================
+
+Resets at the ports
+-------------------
+
+Each reset pin is sampled at the rising edges of its own clock. Its domain is
+in reset from the second edge at which the pin is sampled low to the second
+edge at which it is sampled high. Call the latter R.
+
+============== ======================================= ======================================
+Reset          During reset                            First cycle after
+============== ======================================= ======================================
+``rst_core_n`` ``sb_valid`` and ``sym_strobe`` low,    A strobe sampled at the first edge
+               strobes ignored, core status reads      after R is taken and starts slot 0.
+               reset values, AXI keeps answering       ``sb_valid`` rises only with data.
+``rst_axi_n``  ``awready``, ``wready``, ``arready``,   The readies rise after the first edge
+               ``bvalid`` and ``rvalid`` low,          after R, so a request present then
+               registers at reset values, the core     completes its handshake at the second
+               keeps running                           edge after R.
+============== ======================================= ======================================
+
+A transfer in flight when its domain enters reset is dropped: a write whose
+response has not been given may or may not have taken effect, and the host
+must write it again.
+
+Partition ports
+---------------
+
+``dab_branch`` is clocked by ``clk`` (``clk_core``, or ``scan_clk`` in shift).
+Every port except ``clk`` and ``rst_n`` is registered inside the partition next
+to its pin, and comes from or goes to a ``clk_core`` register at the top.
+
+=================== ===== ====== ================================================
+Port                Dir   Width  Function
+=================== ===== ====== ================================================
+``clk``, ``rst_n``  in    1      clock; reset from the top's synchronizer
+``smp_i``,          in    12     sample, signed
+``smp_q``
+``smp_valid``       in    1      sample strobe
+``ctl_freq``        in    24     frequency word ``FREQ + L``
+``ctl_enable``      in    1      branch enabled in ``branch_mask``
+``ctl_slot``        in    1      last cycle of a slot
+``ctl_win_start``   in    1      with ``ctl_slot``: this slot is a window's first
+``ctl_sym_kind``    in    2      kind of that window: 1 PRS, 2 data, 3 guard
+``ctl_slope``       in    11     expected peak tap ``e`` for the weights
+``ctl_win_shift``   in    12     window move ``D`` at this frame start, signed
+``ctl_null_thr``    in    4      null threshold ``thr``
+``ctl_rd_start``    in    1      start the readout or product pass (pulse)
+``ctl_rd_en``       in    1      readout may issue a carrier this cycle
+``wc_re``,          out   16     weighted carrier, signed
+``wc_im``
+``wc_valid``        out   1      ``wc_re`` and ``wc_im`` hold a carrier
+``wc_first``        out   1      carrier at output position 0
+``cir_peak_pos``    out   11     peak tap
+``cir_peak_pwr``    out   32     peak power
+``cir_f2f_re``,     out   32     frame-to-frame product at the peak, signed
+``cir_f2f_im``
+``cir_done``        out   1      the four values above are new (pulse)
+``cir_gi_re``,      out   32     guard correlation, signed
+``cir_gi_im``
+``cir_gi_done``     out   1      guard correlation is new (pulse)
+``cir_rd_en``,      in    1, 8   read of the impulse history at ``{frame, j}``
+``cir_rd_addr``
+``cir_rd_data``     out   32     ``{h.im, h.re}``, valid 4 cycles after the
+                                 request at the pins and held until the next
+``sts_null_end``    out   1      end of a null symbol (pulse)
+``sts_xf_done``     out   1      forward transform done, waiting for
+                                 ``ctl_rd_start``
+``sts_overrun``     out   1      readout cut short (pulse)
+``sts_missed``      out   1      slot without a strobe (pulse)
+``scan_en``,        in    1      scan controls
+``scan_mode``
+``scan_in``,        in,   2      two scan chains
+``scan_out``        out
+=================== ===== ====== ================================================
+
+The pulses last one cycle. The top reads the impulse history only between a
+``cir_done`` and the next PRS window start.
