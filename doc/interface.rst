@@ -5,7 +5,7 @@ This page gives everything that is seen at the ports and registers of
 ``dab_sync`` and of its partition ``dab_branch``: the ports, the handshakes,
 the register map, what each reset does at the ports, and the outcome wherever
 two requests can meet on one address or resource. The function behind the
-ports is specified in the design specification (``doc/specification.rst``).
+ports is specified in the design specification.
 
 Clocks and timing reference
 ---------------------------
@@ -82,8 +82,8 @@ cycle, and no beat is lost or repeated when it does. Each data symbol gives
 of them. A soft value of 0 means that no decision is possible (a carrier lost
 to an overrun in the previous symbol).
 
-The sink must take the 1,536 beats of a symbol within about 15,800 cycles of
-the symbol's first ``sb_valid`` (an average of one beat in 10 cycles). A sink
+The sink must take the 1,536 beats of a symbol within about 17,000 cycles of
+the symbol's first ``sb_valid`` (an average of one beat in 11 cycles). A sink
 that is slower makes the branches overrun: the rest of that symbol is
 dropped, ``STATUS.overrun`` is set, and the next symbol starts with an exact
 ``sym_strobe``.

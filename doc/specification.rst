@@ -13,7 +13,7 @@ host its registers.
 This page specifies the function, the arithmetic of every datapath, the
 control loops, the cycle budgets, the resets, scan, the floorplan and the
 clocking. The ports and registers are specified in the interface
-specification (``doc/interface.rst``). The reference model in ``model/``
+specification. The reference model in ``model/``
 implements this page bit for bit, and the testbench compares the RTL with it.
 
 Numbers
@@ -58,14 +58,14 @@ values ``q(k) = floor(32767 * cos(pi * k / 1024) + 0.5)`` for ``k = 0..512``,
 generated into the RTL by ``scripts/gen_twiddle.py``. For an index ``a`` of 11
 bits, with quadrant ``u = a >> 9`` and ``r = a & 511``:
 
-===== ============== ==============
-``u`` ``C(a)``       ``S(a)``
-===== ============== ==============
-0     ``q(r)``       ``q(512 - r)``
+===== =============== ===============
+``u`` ``C(a)``        ``S(a)``
+===== =============== ===============
+0     ``q(r)``        ``q(512 - r)``
 1     ``-q(512 - r)`` ``q(r)``
-2     ``-q(r)``      ``-q(512 - r)``
-3     ``q(512 - r)`` ``-q(r)``
-===== ============== ==============
+2     ``-q(r)``       ``-q(512 - r)``
+3     ``q(512 - r)``  ``-q(r)``
+===== =============== ===============
 
 ``C(a)`` and ``S(a)`` are ``32767 cos(2 pi a / 2048)`` and
 ``32767 sin(2 pi a / 2048)``. The forward twiddle is ``Wf(a) = C(a) - j S(a)``
@@ -417,7 +417,7 @@ Phase reference    transform, product pass              about 26,700     28,728
 ================== ==================================== ================ ==========
 
 The sink must therefore take a symbol's 1,536 soft-bit beats within about
-15,800 cycles of the first ``sb_valid``, one beat in 10 cycles on average
+17,000 cycles of the first ``sb_valid``, one beat in 11 cycles on average
 (review case 4). A slower sink overruns: the rest of that symbol is dropped,
 the overrun flag is set, and the next symbol's strobe is still exact.
 

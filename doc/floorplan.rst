@@ -1,0 +1,286 @@
+Floorplan and clocking
+======================
+
+The block is near square. The four copies of ``dab_branch`` sit at its
+corners, and the top logic of ``dab_sync`` with its three SRAMs fills the
+cross between them. The horizontal arm of the cross (the band) carries the
+data flow from the sample pins on the west edge through the combiner at the
+centre to the soft-bit pins on the east edge. The vertical arm carries the
+AXI slave, the clock and reset control and the scan control at its south end,
+next to their pins, and the alignment unit at its north end.
+
+Sizes in this page are in micrometres with the origin at the block's
+south-west corner. Figures marked (est.) rest on the first estimate of 18,000
+cells a partition and are replaced by the measured cell area at RTL freeze,
+when the outline is fixed. Macro sizes come from the SRAM LEF views of the
+PDK, and timing figures from their Liberty views at the slow corner
+(1.08 V, 125 C).
+
+Outline
+-------
+
+Partition utilization is the standard-cell area over the core area less the
+macro area, and the outline is sized for 52%::
+
+   W_p * H_p = A_macro + A_cell / 0.52
+   W         = 2 W_p + 120          (vertical arm of 120 um)
+   H         = 2 H_p + 370          (band of 370 um)
+   0.95 <= W / H <= 1.05
+
+The partition's width is set by its north row, which holds ``sym0`` and the
+impulse bank side by side: 784.48 + 416.64 = 1,201.12 um, so
+``W_p = 1,230`` leaves 28.88 um. Its macro area is
+3 x (784.48 x 191.34) + 416.64 x 118.78 = 499,795.71 um².
+
+=============================== =============== ===============================
+Quantity                        Value           Derivation
+=============================== =============== ===============================
+Partition ``W_p x H_p``         1,230 x 1,050   first estimate (est.)
+Cell area at 52%                411,686 um²     0.52 x (1,291,500 - 499,796)
+                                                (est.)
+Mean cell area                  22.9 um²        411,686 / 18,000 (est.)
+Block ``W x H``                 2,580 x 2,470   2 x 1,230 + 120, 2 x 1,050 +
+                                                370 (est.)
+Aspect                          1.045           2,580 / 2,470 (est.)
+Heights in the aspect window    2,457 to 2,716  2,580 / 1.05 and 2,580 / 0.95
+``H_p`` in the window           1,043.6 to      (H - 370) / 2
+                                1,172.9
+Cell area that fits at 52%      407,575 to      0.52 x (1,230 H_p - 499,796)
+                                490,290 um²
+=============================== =============== ===============================
+
+If the measured cell area at RTL freeze falls below 407,575 um², the aspect
+window holds the partition at 1,043.6 um and utilization ends below 52%. Above
+490,290 um², the partition must widen. Round ``W_p`` to whole sites
+(0.48 um) and ``H_p`` to whole rows (3.78 um), and keep ``W_p + 120`` a whole
+number of TopMetal1 strap pitches (see Power grid).
+
+The yield rule's empty sites come out of the 48% that is not cell area. Each
+padded cell takes two sites of 0.48 x 3.78 um, 3.63 um². Even if all 18,000
+cells were padded, that is 65,318 um², or 8.3% of the 791,704 um² of free core
+area (est.).
+
+Partition
+---------
+
+You design the partition as the north-west copy (R0), with its band-facing
+edge to the south and its inner edge to the east. ``sym0`` lies along the
+north edge with its pins down and ``sym1`` below it mirrored, so both face the
+transform engine between them. The weight bank lies below ``sym1`` with its
+pins to the south, facing the weighting logic along the south edge. The
+impulse bank sits in the north-east corner. The rotator, null detector and
+phase-reference logic fill the east side below it.
+
+============== ====== ================== ====== ==================
+Macro          SRAM   Size (um)          Orient Origin (est.)
+============== ====== ================== ====== ==================
+``sym0``       512x64 784.48 x 191.34    R0     (0, 858.66)
+``sym1``       512x64 784.48 x 191.34    MX     (0, 434.33)
+weight bank    512x64 784.48 x 191.34    R0     (0, 232.99)
+impulse bank   256x32 416.64 x 118.78    R0     (813.36, 931.22)
+============== ====== ================== ====== ==================
+
+Each of the three SRAM types used here has its signal pins on Metal2 along one long edge, the
+south edge in R0. The vertical stack holds 3 x 191.34 = 574.02 um of macros
+in 1,050 um, which leaves 475.98 um. A 10 um gap between ``sym1`` and the
+weight bank is covered by a placement blockage, because the tap cell step
+leaves rows under 14 um beside a macro without taps. The remaining 465.98 um
+is split evenly between the engine channel and the south strip, 232.99 um
+each (est.). In the north row, the 28.88 um between ``sym0`` and the impulse
+bank is wide enough for tapped rows and needs no blockage.
+
+All signal pins of the partition lie on its south edge near the inner
+corner, so that the four copies' buses meet at the centre of the block. The
+342 signal pins take 164.16 um at 0.48 um, on Metal2 and Metal4 in turn. The
+``wc_`` pins lie nearest the corner, because the combiner sits at the
+centre. The clock pin is on Metal4.
+
+Top level
+---------
+
+=============== ====== =========== ==============
+Instance        Corner Orientation Origin (est.)
+=============== ====== =========== ==============
+``u_branch0``   NW     R0          (0, 1420)
+``u_branch1``   NE     MY          (1350, 1420)
+``u_branch2``   SW     MX          (0, 0)
+``u_branch3``   SE     R180        (1350, 0)
+=============== ====== =========== ==============
+
+The band spans y = 1,050 to 1,420 and the vertical arm x = 1,230 to 1,350.
+The combiner sits at the centre, where the four partition pin groups meet.
+The three 512x32 banks of the previous-symbol memory lie in one row east of
+the combiner, with their pins down (R0) facing the demodulator in the strip
+below them.
+
+The row is tight. The east half of the band is 2,580 / 2 = 1,290 um long, and
+three banks take 3 x 416.64 = 1,249.92 um of it, which leaves 40.08 um. With
+5 um blocked gaps between the banks and the last bank at the east edge, the
+banks start at x = 1,320.08, 1,741.72 and 2,163.36 (est.), and the combiner
+has the 90 um from the arm's west edge to the first bank. The row is centred
+in the band height at y = 1,139.33, which leaves two strips of
+(370 - 191.34) / 2 = 89.33 um. The north strip carries the bus of
+``u_branch1`` and the south strip that of ``u_branch3`` west to the combiner,
+because the banks lie across both pin groups. The output stage sits at the
+east end of the strips.
+
+Every part of the cross holds logic, so the block has no plain channel. A
+plain channel that a later floorplan needs must be at most 40 um wide.
+
+===== ==================================================== ===== ===================
+Edge  Pins                                                 Count Span
+===== ==================================================== ===== ===================
+West  ``smp0_*`` (northmost) to ``smp3_*``, each branch as 100   84 um of the band,
+      ``_i``, ``_q``, ``_valid``                                 Metal3 at 0.84 um
+East  ``sb_data``, ``sb_valid``, ``sb_ready``,             19    16 um of the band,
+      ``sym_strobe``                                             Metal3 at 0.84 um
+South AXI4-Lite, clocks, resets, ``scan_*``                121   58.08 um of the arm,
+                                                                 Metal2 and Metal4
+                                                                 at 0.48 um
+===== ==================================================== ===== ===================
+
+The partitions take the rest of every edge, so the top's pins must lie
+within the band or the arm. On one layer at 0.96 um the south group would need
+116.16 of the arm's 120 um, so both vertical layers are used. The west and
+east pins stay off Metal5, which holds the reserved tracks. The three clock
+pins are on Metal4.
+
+Clocking
+--------
+
+=============== =========== ========= ==============================================
+Clock           Frequency   Period    Use
+=============== =========== ========= ==============================================
+``clk_core``    116.736 MHz 8.566 ns  datapath, partitions, port registers
+``clk_axi``     58.368 MHz  17.132 ns AXI slave and register file, rising edges on
+                                      every other ``clk_core`` rising edge
+``scan_clk``    25 MHz      40 ns     every flop in ``shift``
+=============== =========== ========= ==============================================
+
+Two ``clock_mux`` wrappers sit next to the clock pins at the south end of the
+arm, one for each functional clock. ``scan_mode`` selects ``scan_clk`` in
+both, so every flop of the block shifts on one clock. From the muxes one trunk
+runs up the arm on Metal4 to the centre (1,235 um), then on Metal4 and Metal5
+to the four partition clock pins (about 245 um further), along the band and to
+the arms. The farthest top sink, at the east or west end of the band, is about
+1,235 + 1,290 = 2,525 um of wire from the pins. Inside a partition the
+farthest sink is at most 1,230 + 1,050 = 2,280 um from its clock pin (est.).
+
+=============================== ========= =====================================
+Insertion delay, slow corner    Limit     Measured
+=============================== ========= =====================================
+Clock pin to partition clock    2.9 ns    not run yet
+pin
+Partition clock pin to every    2.2 ns    not run yet
+flop and macro
+Total, every flop and macro of  5.1 ns    not run yet
+``clk_core`` and ``clk_axi``
+=============================== ========= =====================================
+
+Build the tree for the lowest insertion delay within these limits. The top's
+tree is balanced to the latency that the partition's timing views give, and
+the ``clk_axi`` tree to the ``clk_core`` tree, because paths between the two
+domains are timed as synchronous. Port budgets count from the mean clock
+arrival at the block's registers.
+
+Power grid
+----------
+
+============== ================================================ ===============
+Level          Grid                                             Supply pins
+============== ================================================ ===============
+``dab_branch`` Metal1 rails joined by via stacks to vertical    its TopMetal1
+               TopMetal1 straps. Horizontal Metal5 straps over  straps
+               the SRAMs cross their vertical Metal4 supply
+               pins and join the TopMetal1 straps.
+``dab_sync``   Metal1 rails in the cross joined to vertical     TopMetal1
+               TopMetal1 straps. Horizontal Metal5 straps in    straps, the
+               the band leave every reserved track free. The    partitions'
+               top's TopMetal1 straps meet the partitions' end  included
+               to end, so each column runs the block's height.
+============== ================================================ ===============
+
+The partition's TopMetal1 straps are placed symmetrically about its vertical
+centre line, so that the mirrored copies keep the same strap positions. With
+strap pitch ``P`` and first offset ``o``, ``W_p - 2 o`` must be a multiple of
+``P``. The east copies start at ``W_p + 120``, which must also be a multiple
+of ``P`` for their straps to lie on the top's pitch. Straps on TopMetal1
+tracks make ``P`` a multiple of 3.28 um, and the first estimate's 1,350 um is
+not one, so ``W_p`` is rounded at RTL freeze together with the pitch.
+
+Metal1 and Metal5 are both horizontal, with a pitch of 0.42 um, and a row of
+3.78 um is 9 tracks, so the rails step one track per row through the
+four-track pattern of reserved tracks (period 1.68 um). A TopVia1 landing is
+0.62 um square (a 0.42 um cut with 0.1 um of Metal5 around it), so its centre
+must be at least 0.62 um from a reserved track's centre. That is half the
+landing (0.31 um), the Metal5 spacing (0.21 um) and half a minimum-width wire
+(0.1 um). On the track grid only one rail in four is far enough (0.84 um),
+always of the same net. With the rows offset by half a track (0.21 um), two rails in four,
+one of each net, lie 0.63 um away and take stacks. That margin is 0.01 um. The
+rails between them are joined to a stacked rail of their own net by short
+Metal2 jumpers under each TopMetal1 strap. A Metal5 strap in the band lies
+between two reserved tracks. With the 0.24 um spacing that wide, long Metal5
+shapes need, it is at most 1.68 - 0.2 - 2 x 0.24 = 1.00 um wide.
+
+The chip feeds the block from TopMetal2 at its crossings with the TopMetal1
+straps. The static drop limit of 2% is split as 1.0% in the partition and
+1.0% at the top, because the drops of the two levels add. At 1.08 V that is
+10.8 mV for each level and each rail.
+
+Yield rules
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rule
+     - How it is met
+     - Check on the routed database
+   * - Clock nets above the leaf level route only on Metal4 and Metal5
+     - routing layer range Metal4 to Metal5 on those nets, trunk drawn on
+       Metal4 up the arm
+     - every wire of such a net lies on Metal4 or Metal5, apart from the via
+       stack at a pin
+   * - One empty site each side of every flop and every cell with five or
+       more signal pins
+     - placement padding of one site each side in every placement and
+       legalization step
+     - the neighbouring site on each side holds no cell or only a fill cell
+       (``sg13g2_fill_*``)
+   * - One Metal5 track in four free outside the partitions
+     - routing blockages on the reserved tracks and grid straps placed
+       between them at the top
+     - no shape of the top lies within a minimum-width wire and its spacing
+       (0.31 um) of a reserved track's centre
+
+Only signal pins count for the padding rule, because supply pins connect
+by abutment. The reserved tracks are every fourth Metal5 track from the die's
+lower edge, and their first offset is set with the top's grid.
+
+SRAM timing margin
+------------------
+
+The SRAM read data is registered in the first row of flops at the macro's pin
+edge, with no logic in between, and the clock reaches each macro no later than
+its capture flops.
+
+=========================================== ===========
+Read path, slow corner                      Time
+=========================================== ===========
+Clock period                                8.566 ns
+Clock to output, 512x64 and 512x32          -6.6 ns
+Setup uncertainty                           -0.26 ns
+OCV, 5% of 6.6 ns                           -0.33 ns
+Left for setup, wire and clock arrival      1.376 ns
+Setup of ``sg13g2_sdfrbp_1`` at sharp edges -0.35 ns
+Left for the wire and clock arrival         1.03 ns
+=========================================== ===========
+
+The Liberty tables give 6.31 to 6.58 ns for the 512x64 and 6.27 to 6.55 ns
+for the 512x32 at clock transitions up to 0.35 ns and loads up to 0.034 pF.
+Slower clock edges cost more: at 0.6 ns the 512x64 reaches 6.73 ns. Keep the
+macro clock transition at or below 0.35 ns. The 256x32 is about 1.3 ns faster.
+On the input side the macros ask for up to 0.85 ns of hold at the slow corner
+and 0.35 ns at the fast one. A macro clock that arrives no later than the
+launching flops' clock eases this hold as well.
