@@ -11,9 +11,9 @@ symbol and hands soft bits to the decoder. A 32-bit AXI4-Lite slave gives the
 host its registers.
 
 This page specifies the function, the arithmetic of every datapath, the
-control loops, the cycle budgets, the resets, scan, the floorplan and the
-clocking. The ports and registers are specified in the interface
-specification. The reference model in ``model/``
+control loops, the cycle budgets, the resets and scan. The floorplan, the
+clocking and the power grid are planned in the floorplan plan, and the ports
+and registers are specified in the interface specification. The reference model in ``model/``
 implements this page bit for bit, and the testbench compares the RTL with it.
 
 Numbers
@@ -98,7 +98,7 @@ Window kind Starts at                              Slots
 =========== ====================================== ==========
 PRS (1)     ``3128 + 2552 l`` for ``l = 0``        2,048
 Data (2)    ``3128 + 2552 l`` for ``l = 1..75``    2,048
-Guard (3)   ``2656 + 2552 l`` (acquisition only)   2,552
+Guard (3)   ``2656 + 2552 l`` for ``l = 2`` in ACQ 2,552
 =========== ====================================== ==========
 
 A PRS or data window starts ``A = 32`` samples before the end of the guard, so
@@ -122,8 +122,9 @@ IDLE      ``run`` is 0. No windows, no output, loop correction held at 0.
 SEARCH    Waits for the end of a null symbol from the reference branch, which is the
           lowest-numbered enabled branch.
 ACQ       The rest of the frame in which the null end was found. The phase reference
-          gives timing and weights. With ``acq_gi`` set, symbols 1 and 2 are guard
-          windows and no soft bits are sent; otherwise symbols 1 to 75 are data.
+          gives timing and weights. With ``acq_gi`` set, symbol 2 is a guard window,
+          symbols 1 and 3 have no window, and symbols 4 to 75 are processed but
+          send no soft bits; otherwise symbols 1 to 75 are data.
 FINE      Frames after ACQ. Every data symbol is sent, and the fourth-power estimate
           steers the frequency.
 TRACK     As FINE, but the frame-to-frame phase of the shared peak steers the
@@ -371,8 +372,8 @@ CORDIC gives the angle ``a`` of a complex value ``(x, y)`` in units of
 ============ =============================== ======================= ==============
 Estimate     From                            Update of ``L``         Applied in
 ============ =============================== ======================= ==============
-Guard        ``sum of cir_gi`` over enabled  ``rnd(a, 3)``           ACQ, symbols 1
-             branches                                                and 2
+Guard        ``sum of cir_gi`` over enabled  ``rnd(a, 3)``           ACQ, symbol 2
+             branches
 Fourth power ``-sum of z**4`` over the       ``rnd(a * 822, 16)``    ACQ and FINE,
              symbol, with ``z`` the two soft                         data symbols
              values of each beat                                     1..73 that are
@@ -382,7 +383,10 @@ Peak phase   ``sum of cir_f2f`` over enabled ``rnd(a * 43, 16)``     TRACK
 ============ =============================== ======================= ==============
 
 An estimate from the window of symbol ``l`` is applied at the first slot of
-symbol ``l + 2``. The guard estimate is unambiguous to 500 Hz (review case 1),
+symbol ``l + 2``. An estimate whose CORDIC input is exactly zero is discarded.
+A single guard window is used because the phase reference still occupies the
+symbol banks during symbol 1, and a second window would see the same offset
+before the first update lands. The guard estimate is unambiguous to 500 Hz (review case 1),
 the fourth-power one to 100 Hz and the peak phase to 5.2 Hz. The
 fourth power of a soft pair ``(u, v)`` is formed as ``A = u*u - v*v``,
 ``B = 2*u*v`` and ``z**4 = (A*A - B*B, 2*A*B)``, exactly. The block pulls
