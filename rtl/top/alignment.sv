@@ -57,4 +57,124 @@ module alignment (
   output logic        [15:0] prs_cycles
 );
 
+  logic               slot_late;
+  logic               running;
+  logic               move_allowed;
+  logic               prs_start;
+  logic               prs_end;
+  logic               history_frame;
+  logic               peak_start;
+  logic               peak_result;
+  logic signed [8:0]  peak_move;
+  logic        [10:0] peak_slope;
+  logic               to_fine;
+  logic               track_ok;
+  logic               guard_start;
+  logic        [6:0]  window_symbol;
+  logic               z4_sample;
+  logic        [6:0]  z4_symbol;
+  logic               symbol_first;
+  logic        [6:0]  symbol_next;
+
+  timebase u_timebase (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cfg_mask  (cfg_mask),
+    .smp_valid (smp_valid),
+    .slot_late (slot_late),
+    .slot_end  (ctl_slot)
+  );
+
+  frame_control u_frame_control (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cfg_run        (cfg_run),
+    .cfg_mask       (cfg_mask),
+    .cfg_acq_gi     (cfg_acq_gi),
+    .shadow_load_ok (shadow_load_ok),
+    .slot_late      (slot_late),
+    .slot_end       (ctl_slot),
+    .sts_null_end   (sts_null_end),
+    .sts_xf_done    (sts_xf_done),
+    .ctl_win_start  (ctl_win_start),
+    .ctl_sym_kind   (ctl_sym_kind),
+    .ctl_slope      (ctl_slope),
+    .ctl_win_shift  (ctl_win_shift),
+    .ctl_rd_start   (ctl_rd_start),
+    .rd_prs         (rd_prs),
+    .rd_send        (rd_send),
+    .peak_result    (peak_result),
+    .peak_move      (peak_move),
+    .peak_slope     (peak_slope),
+    .move_allowed   (move_allowed),
+    .prs_start      (prs_start),
+    .prs_end        (prs_end),
+    .history_frame  (history_frame),
+    .to_fine        (to_fine),
+    .track_ok       (track_ok),
+    .running        (running),
+    .guard_start    (guard_start),
+    .window_symbol  (window_symbol),
+    .z4_sample      (z4_sample),
+    .z4_symbol      (z4_symbol),
+    .symbol_first   (symbol_first),
+    .symbol_next    (symbol_next),
+    .state          (state),
+    .frame_lock     (frame_lock)
+  );
+
+  shared_peak u_shared_peak (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .running       (running),
+    .cfg_mask      (cfg_mask),
+    .prs_start     (prs_start),
+    .prs_end       (prs_end),
+    .history_frame (history_frame),
+    .move_allowed  (move_allowed),
+    .start         (peak_start),
+    .result        (peak_result),
+    .move          (peak_move),
+    .slope         (peak_slope),
+    .cir_done      (cir_done),
+    .cir_peak_pos  (cir_peak_pos),
+    .cir_peak_pwr  (cir_peak_pwr),
+    .cir_rd_en     (cir_rd_en),
+    .cir_rd_addr   (cir_rd_addr),
+    .cir_rd_data   (cir_rd_data),
+    .shared_tap    (shared_peak),
+    .peak_count    (peak_count),
+    .prs_cycles    (prs_cycles)
+  );
+
+  assign win_move = peak_move;
+
+  freq_loop u_freq_loop (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .running       (running),
+    .state         (state),
+    .cfg_mask      (cfg_mask),
+    .cfg_track     (cfg_track),
+    .cfg_freq      (cfg_freq),
+    .guard_start   (guard_start),
+    .window_symbol (window_symbol),
+    .cir_gi_done   (cir_gi_done),
+    .cir_gi_re     (cir_gi_re),
+    .cir_gi_im     (cir_gi_im),
+    .peak_start    (peak_start),
+    .cir_f2f_re    (cir_f2f_re),
+    .cir_f2f_im    (cir_f2f_im),
+    .z4_sample     (z4_sample),
+    .z4_symbol     (z4_symbol),
+    .z4_re         (z4_re),
+    .z4_im         (z4_im),
+    .symbol_first  (symbol_first),
+    .symbol_next   (symbol_next),
+    .to_fine       (to_fine),
+    .track_ok      (track_ok),
+    .ctl_freq      (ctl_freq),
+    .loop_corr     (loop_corr)
+  );
+
 endmodule
