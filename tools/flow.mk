@@ -1,0 +1,188 @@
+# Tools and flow stages
+#
+# Included by the root Makefile. Every tool command of the flow stands here.
+
+GATESYN = gatesyn
+LAYPNR = /usr/local/bin/laypnr
+EQCHECK = eqcheck
+SIGNOFF = signoff
+THREADS = 8
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+
+LEVELS = dab_branch dab_sync
+BUILD = $(CURDIR)/build
+RESULTS = results/ihp-sg13g2/$(1)/base
+BRANCH_RESULTS = $(BUILD)/dab_branch/$(call RESULTS,dab_branch)
+BRANCH_VIEWS = $(BRANCH_RESULTS)/dab_branch.lef $(BRANCH_RESULTS)/dab_branch_slow.lib $(BRANCH_RESULTS)/dab_branch_fast.lib $(BRANCH_RESULTS)/dab_branch_typ.lib
+
+# Sources of each level, the partition a black box at the top
+RTL_dab_branch = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/branch/*.sv))
+RTL_dab_sync = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/branch/dab_branch.sv
+SDC_dab_branch = constraints/dab_branch.func.sdc
+SDC_dab_sync = constraints/dab_sync.func.sdc
+PARAMETERS = $(if $(BFLY_COUNT),BFLY_COUNT=$(BFLY_COUNT))
+NETLIST = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth/$(1).v)
+
+# Stage inputs, hashed by content; the top takes the partition's views too
+SCRIPTS_dab_branch = $(wildcard flow/scripts/*_branch.tcl)
+SCRIPTS_dab_sync = $(wildcard flow/scripts/*_top.tcl) flow/scripts/partition_straps.tcl flow/scripts/reserved_tracks.tcl $(BRANCH_VIEWS)
+SYNTH_INPUTS = $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl
+FLOORPLAN_INPUTS = $(call NETLIST,$(1)) $(SDC_$(1)) flow/common.mk flow/$(1)/config.mk \
+  $(addprefix flow/scripts/,tracks.tcl routing_layers.tcl cut_rows.tcl check_supplies.tcl scan_swap.tcl) \
+  $(SCRIPTS_$(1))
+PLACE_INPUTS = $(BUILD)/$(1)/floorplan.hash $(addprefix flow/scripts/,padding.tcl scan_stitch.tcl check_supplies.tcl)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=/bin/false BRANCH_VIEW_DIR=$(BRANCH_RESULTS)
+
+# Rewrite a stage's hash only when the content of its inputs changes, so that
+# make reruns a stage for a changed input and never for a new date alone
+define content_hash
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) $(if $(3),<(echo '$(3)')) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Inputs of $(notdir $(1)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+define level_rules
+$(BUILD)/$(1)/synth.hash: FORCE
+	$$(call content_hash,$$@,$$(call SYNTH_INPUTS,$(1)),$(if $(filter dab_branch,$(1)),$$(PARAMETERS)))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.hash
+	@echo "Synthesizing $(1)"
+	@mkdir -p $(BUILD)/$(1)/synth
+	$(GATESYN) tools/synth.tcl $(1) $(BUILD)/$(1)/synth $(SDC_$(1)) $(THREADS) $(if $(filter dab_branch,$(1)),$$(PARAMETERS)) -- $$(RTL_$(1)) \
+	  > $(BUILD)/$(1)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1)
+	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log
+
+$(BUILD)/$(1)/floorplan.hash: $(call NETLIST,$(1)) $(if $(filter dab_sync,$(1)),$(BUILD)/dab_branch/views.done) FORCE
+	$$(call content_hash,$$@,$$(call FLOORPLAN_INPUTS,$(1)))
+
+$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.hash
+	@echo "Floorplan of $(1)"
+	@mkdir -p $(BUILD)/$(1)/$(call RESULTS,$(1))
+	cp $(call NETLIST,$(1)) $(BUILD)/$(1)/$(call RESULTS,$(1))/1_2_yosys.v
+	cp $(SDC_$(1)) $(BUILD)/$(1)/$(call RESULTS,$(1))/1_2_yosys.sdc
+	$(call ORFS,$(1)) do-1_synth do-floorplan
+	touch $$@
+
+$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.done FORCE
+	$$(call content_hash,$$@,$$(call PLACE_INPUTS,$(1)))
+
+$(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.hash
+	@echo "Placement of $(1)"
+	$(call ORFS,$(1)) do-place do-3_6_place_repair_timing
+	cp $(BUILD)/$(1)/$(call RESULTS,$(1))/3_6_place_repair_timing.odb $(BUILD)/$(1)/$(call RESULTS,$(1))/3_place.odb
+	touch $$@
+
+$(BUILD)/$(1)/checked.done: $(BUILD)/$(1)/place.done flow/scripts/check_placed.tcl $(SDC_$(1))
+	@echo "Checks of the placed $(1)"
+	$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl SDC_FILE=$(CURDIR)/$(SDC_$(1)) \
+	  RUN_LOG_NAME_STEM=check_placed | grep -E "^(Every|[0-9]+ macros|Placement is|Error)|unconstrained"
+	touch $$@
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.done
+place-$(1): $(BUILD)/$(1)/checked.done
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Figures of a saved stage, at the slow corner against the level's own SDC
+define report_rules
+.PHONY: report-$(1)-$(2)
+report-$(1)-$(2):
+	$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl REPORT_STAGE=$(2) \
+	  SDC_FILE=$(CURDIR)/$(SDC_$(1)) REPORT_FILE=$(BUILD)/$(1)/$(2).figures
+	@cat $(BUILD)/$(1)/$(2).figures
+endef
+$(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_3_place_gp 3_5_place_dp 3_place,$(eval $(call report_rules,$(level),$(stage)))))
+
+# Partition views for the top, from the placed partition until it is routed
+VIEW_SOURCE = 3_place
+
+$(BUILD)/dab_branch/views.done: $(BUILD)/dab_branch/place.done $(SDC_dab_branch) flow/scripts/write_views.tcl
+	@echo "Views of dab_branch"
+	grep -v '^ *set_driving_cell' $(SDC_dab_branch) > $(BUILD)/dab_branch/views.sdc
+	for corner in slow fast typ; do \
+	  $(call ORFS,dab_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SDC=$(BUILD)/dab_branch/views.sdc \
+	    RUN_LOG_NAME_STEM=views_$$corner > /dev/null; \
+	done
+	touch $@
+
+.PHONY: views-dab_branch
+views-dab_branch: $(BUILD)/dab_branch/views.done
+
+# Floorplan and scan check of a placed level
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LEFS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x*_c2_bm_bist.lef) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+define check_rules
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(BUILD)/$(1)/checked.done
+	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/$(call RESULTS,$(1))/3_place.def \
+	  --netlist $(call NETLIST,$(1)) --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lef $(CHECK_LEFS) $(if $(filter dab_sync,$(1)),$(BRANCH_RESULTS)/dab_branch.lef) \
+	  --chains $(BUILD)/$(1)/$(call RESULTS,$(1))/scan_chains.txt \
+	  $(if $(filter dab_sync,$(1)),--partition-chains $(BRANCH_RESULTS)/scan_chains.txt)
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+.PHONY: check-floorplan
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+# Equivalence of the placed partition netlist with the register transfer
+# level. eqcheck takes no path through a link and no input in its working
+# folder, so it runs in the real build folder with its inputs one below.
+LIBERTY_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+EQUIVALENCE = $(realpath $(BUILD))/dab_branch/equivalence
+COMMA := ,
+SPACE := $(eval) $(eval)
+LIBERTY_LIST = $(subst $(SPACE),$(COMMA)$(SPACE),$(foreach lib,$(LIBERTY_SLOW),'$(lib)'))
+
+.PHONY: equivalence-dab_branch
+equivalence-dab_branch: $(BUILD)/dab_branch/checked.done
+	@echo "Equivalence of the placed dab_branch netlist"
+	rm -rf $(EQUIVALENCE) && mkdir -p $(EQUIVALENCE)/in
+	$(GATESYN) ref --top dab_branch $(addprefix --lib ,$(LIBERTY_SLOW)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE)/in/findings.txt -o $(EQUIVALENCE)/in/ref.v $(RTL_dab_branch) > $(EQUIVALENCE)/ref.log 2>&1
+	$(call ORFS,dab_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl \
+	  NETLIST_OUT=$(EQUIVALENCE)/in/net.v RUN_LOG_NAME_STEM=write_netlist > /dev/null
+	cp -r $(BUILD)/dab_branch/synth/stages $(EQUIVALENCE)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'dab_branch'" \
+	  "verilog_design2_top: 'dab_branch'" \
+	  "liberty_files: [$(LIBERTY_LIST)]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0, scan_mode: 0}" \
+	  "hints: ['in/stages']" \
+	  "report_json: 'report.json'" \
+	  "budget_wall_s: 900" > $(EQUIVALENCE)/job.yaml
+	cd $(EQUIVALENCE) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
+	tail -3 $(EQUIVALENCE)/eqcheck.log
+
+# Early sign-off of each level: the placed partition's DEF, and the top's
+# synthesized netlist where CI does not place the top
+EARLY_dab_branch = $(BUILD)/dab_branch/$(call RESULTS,dab_branch)/3_place.def
+EARLY_dab_sync = $(BUILD)/dab_sync/synth/dab_sync.v
+
+.PHONY: early-dab_branch early-dab_sync early-dab_sync-placed
+early-dab_branch: $(BUILD)/dab_branch/checked.done
+	$(SIGNOFF) run signoff/dab_branch.toml --early $(EARLY_dab_branch)
+early-dab_sync: $(BUILD)/dab_sync/synth/dab_sync.v
+	$(SIGNOFF) run signoff/dab_sync.toml --early $(EARLY_dab_sync)
+early-dab_sync-placed: $(BUILD)/dab_sync/checked.done
+	$(SIGNOFF) run signoff/dab_sync.toml --early $(BUILD)/dab_sync/$(call RESULTS,dab_sync)/3_place.def
