@@ -1,0 +1,40 @@
+# Top level
+
+export DESIGN_NAME = dab_sync
+export DESIGN_NICKNAME = dab_sync
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/dab_sync.func.sdc
+
+# Hardened partition, from the views that BRANCH_VIEW_DIR holds
+export ADDITIONAL_LEFS += $(BRANCH_VIEW_DIR)/dab_branch.lef
+export ADDITIONAL_SLOW_LIBS += $(BRANCH_VIEW_DIR)/dab_branch_slow.lib
+export ADDITIONAL_FAST_LIBS += $(BRANCH_VIEW_DIR)/dab_branch_fast.lib
+export ADDITIONAL_TYP_LIBS += $(BRANCH_VIEW_DIR)/dab_branch_typ.lib
+
+# Outline: two partitions and the vertical arm across, two partitions and
+# the band up. The rows fill the die, and the Metal5 tracks lie half a track
+# off the rows.
+export PARTITION_WIDTH = 1266.24
+export PARTITION_HEIGHT = 1141.56
+export ARM_WIDTH = 120.0
+export BAND_HEIGHT = 370.44
+export DIE_AREA = 0 0 2652.48 2653.56
+export CORE_AREA = 0 0 2652.48 2653.56
+export METAL5_TRACK_OFFSET = 0.21
+
+# Floorplan
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_top.tcl
+export BANK_GAP = 5.28
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_top.tcl
+export STRAP_OFFSET = 12.96
+export PARTITION_STRAP_OFFSET = 12.96
+export RESERVED_TRACK_OFFSET = 0
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_PARTITION_CHAINS = 2

@@ -1,0 +1,9 @@
+# Signal routing layers
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# Leave room on the crowded lower layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,14 @@
+run,level,stage,setup_wns_ns,setup_tns_ns,hold_worst_slack_ns,overflow,drc_count,cell_area_um2,utilization,record
+r01,dab_branch,synthesis,,,,,,482108,,r01_cell_counts.rst
+r01,dab_sync,synthesis,,,,,,341318,,r01_cell_counts.rst
+r02,dab_branch,3_5_place_dp,0.000,0.000,-0.529,not routed,not routed,568992,0.609,r02_first_placement.rst
+r02,dab_sync,3_5_place_dp,-1.552,-31.030,-0.360,not routed,not routed,410836,0.403,r02_first_placement.rst
+r02,dab_branch,3_6_place_repair_timing,0.000,0.000,0.039,not routed,not routed,560885,0.600,r02_first_placement.rst
+r02,dab_sync,3_6_place_repair_timing,0.000,0.000,0.049,not routed,not routed,408420,0.401,r02_first_placement.rst
+r03,dab_sync,2_4_floorplan_pdn,,,,not routed,not routed,,,r03_top_grid.rst
+r04,dab_branch,3_3_place_gp,0.000,0.000,-0.400,not routed,not routed,570433,0.617,r04_outline.rst
+r04,dab_branch,3_5_place_dp,0.000,0.000,-0.406,not routed,not routed,566343,0.612,r04_outline.rst
+r04,dab_branch,3_6_place_repair_timing,0.000,0.000,0.040,not routed,not routed,568437,0.614,r04_outline.rst
+r04,dab_sync,3_3_place_gp,-1.365,-23.220,-0.378,not routed,not routed,429672,0.422,r04_outline.rst
+r04,dab_sync,3_5_place_dp,-1.729,-26.576,-0.392,not routed,not routed,431849,0.425,r04_outline.rst
+r04,dab_sync,3_6_place_repair_timing,0.000,0.000,0.049,not routed,not routed,432482,0.425,r04_outline.rst
