@@ -1,0 +1,115 @@
+{
+  "top": "dab_sync",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_256x32.sv",
+    "rtl/common/sram_512x32.sv",
+    "rtl/common/sram_512x64.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/common/twiddle_rom.sv",
+    "rtl/branch/bank_arbiter.sv",
+    "rtl/branch/branch_control.sv",
+    "rtl/branch/branch_pins.sv",
+    "rtl/branch/carrier_readout.sv",
+    "rtl/branch/dab_branch.sv",
+    "rtl/branch/fft_butterfly.sv",
+    "rtl/branch/fft_engine.sv",
+    "rtl/branch/freq_rotator.sv",
+    "rtl/branch/null_detector.sv",
+    "rtl/branch/prs_reference_rom.sv",
+    "rtl/branch/prs_unit.sv",
+    "rtl/branch/symbol_writer.sv",
+    "rtl/top/alignment.sv",
+    "rtl/top/axi_slave.sv",
+    "rtl/top/clock_reset.sv",
+    "rtl/top/combiner.sv",
+    "rtl/top/config_regs.sv",
+    "rtl/top/cordic.sv",
+    "rtl/top/dab_sync.sv",
+    "rtl/top/demodulator.sv",
+    "rtl/top/fourth_power.sv",
+    "rtl/top/frame_control.sv",
+    "rtl/top/freq_loop.sv",
+    "rtl/top/output_stage.sv",
+    "rtl/top/sample_ports.sv",
+    "rtl/top/shared_peak.sv",
+    "rtl/top/status_regs.sv",
+    "rtl/top/timebase.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.566,
+      "target_ns": 8.566
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 17.132,
+      "target_ns": 17.132
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dab_sync_tb",
+    "files": [
+      "tb/dab_sync_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=sink +seed=3",
+      "+test=core_reset",
+      "+test=axi_regs"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/receiver.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "dab_branch"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/dab_sync/config.mk",
+    "sdc": [
+      "constraints/dab_sync.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_carriers_per_symbol",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst"
+    ]
+  }
+}
