@@ -1,0 +1,226 @@
+"""Self-tests of the reference model."""
+
+import math
+import pathlib
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import fixed_point as fx  # noqa: E402
+import gen_cases  # noqa: E402
+import receiver as rx  # noqa: E402
+import transmitter as tx  # noqa: E402
+from prs_reference import phase_table  # noqa: E402
+
+
+def test_rounding_and_limits():
+    assert [fx.rnd(x, 1) for x in (-3, -2, -1, 0, 1, 2, 3)] == [-1, -1, 0, 0, 1, 1, 2]
+    assert fx.rnd(5, 0) == 5
+    assert fx.rnd(-(1 << 15), 16) == 0
+    assert fx.rnd(-(1 << 15) - 1, 16) == -1
+    assert fx.sat(40000, 16) == 32767
+    assert fx.sat(-40000, 16) == -32768
+    assert fx.wrap(0xFFFFFF, 24) == -1
+
+
+def test_twiddle_folding_matches_closed_form():
+    a = np.arange(2048)
+    c, s = fx.cos_sin(a)
+    assert np.max(np.abs(c - 32767 * np.cos(2 * np.pi * a / 2048))) <= 0.5 + 1e-9
+    assert np.max(np.abs(s - 32767 * np.sin(2 * np.pi * a / 2048))) <= 0.5 + 1e-9
+    assert fx.QUARTER[0] == 32767 and fx.QUARTER[512] == 0
+    assert tuple(int(v) for v in fx.cos_sin(512)) == (0, 32767)
+
+
+def scalar_forward(re, im):
+    """Butterfly by butterfly, written apart from the vectorized version."""
+    re = [int(v) for v in re]
+    im = [int(v) for v in im]
+    for s in range(11):
+        h = 1 << (10 - s)
+        for n in range(2048):
+            if n & h:
+                continue
+            c, sn = (int(v) for v in fx.cos_sin((n & (h - 1)) << s))
+            dr, di = re[n] - re[n + h], im[n] - im[n + h]
+            re[n], im[n] = fx.rnd(re[n] + re[n + h], 1), fx.rnd(im[n] + im[n + h], 1)
+            re[n + h] = fx.sat(fx.rnd(dr * c + di * sn, 16), 16)
+            im[n + h] = fx.sat(fx.rnd(-dr * sn + di * c, 16), 16)
+    return re, im
+
+
+def test_forward_matches_scalar_butterflies():
+    rng = np.random.default_rng(1)
+    re = rng.integers(-32768, 32768, 2048)
+    im = rng.integers(-32768, 32768, 2048)
+    f_re, f_im = fx.forward(re, im)
+    s_re, s_im = scalar_forward(re, im)
+    assert list(f_re) == s_re and list(f_im) == s_im
+
+
+def test_forward_and_inverse_follow_the_exact_transform():
+    rng = np.random.default_rng(2)
+    x = np.round(rng.normal(0, 3000, 2048)) + 1j * np.round(rng.normal(0, 3000, 2048))
+    f_re, f_im = fx.forward(x.real.astype(np.int64), x.imag.astype(np.int64))
+    bins = fx.bitrev11(np.arange(2048))
+    error = f_re[bins] + 1j * f_im[bins] - np.fft.fft(x) / 2048
+    assert np.max(np.abs(error)) < 6 and np.sqrt(np.mean(np.abs(error) ** 2)) < 1.5
+    i_re, i_im = fx.inverse(x.real.astype(np.int64), x.imag.astype(np.int64))
+    error = i_re + 1j * i_im - np.fft.ifft(x[bins])
+    assert np.max(np.abs(error)) < 6 and np.sqrt(np.mean(np.abs(error) ** 2)) < 1.5
+
+
+@pytest.mark.parametrize("tap", [0, 5, 700, 2047])
+def test_impulse_forward_then_inverse(tap):
+    re = np.zeros(2048, dtype=np.int64)
+    im = np.zeros(2048, dtype=np.int64)
+    re[tap] = 30000
+    f_re, f_im = fx.forward(re, im)
+    assert np.max(np.abs(f_re + 1j * f_im)) <= 16
+    h_re, h_im = fx.inverse(f_re, f_im)
+    peak, power = fx.peak_search(h_re, h_im)
+    assert peak == tap
+    assert power == int(h_re[tap] ** 2 + h_im[tap] ** 2)
+
+
+def test_peak_search_takes_the_lowest_tap_on_a_tie():
+    re = np.zeros(2048, dtype=np.int64)
+    im = np.zeros(2048, dtype=np.int64)
+    re[[9, 300]] = 5
+    im[300] = 0
+    assert fx.peak_search(re, im) == (9, 25)
+    assert fx.peak_search(np.zeros(2048, dtype=np.int64), np.zeros(2048, dtype=np.int64)) == (0, 0)
+
+
+def test_cordic_against_atan2():
+    # Inputs are not scaled up, so the bound holds from 2**16 on.
+    rng = np.random.default_rng(3)
+    for _ in range(3000):
+        scale = 2 ** int(rng.integers(16, 44))
+        x, y = (int(v) for v in rng.integers(-scale, scale, 2))
+        if max(abs(x), abs(y)) < 2 ** 16:
+            continue
+        angle = fx.cordic_angle(x, y)
+        expected = math.atan2(y, x) / (2 * math.pi) * 65536
+        error = (angle - expected + 32768) % 65536 - 32768
+        assert abs(error) <= 4, (x, y, angle, expected)
+    assert abs(fx.cordic_angle(1 << 20, 0)) <= 2
+    assert abs(fx.cordic_angle(0, 1 << 20) - 16384) <= 2
+    assert fx.wrap(fx.cordic_angle(-(1 << 20), 1) + 32768, 16) in range(-2, 3)
+
+
+def test_cordic_of_zero_is_literal_and_discarded_by_the_loop():
+    assert fx.cordic_angle(0, 0) == 18182
+    receiver = rx.Receiver(rx.Config(ctrl=0x2F1))
+    assert receiver.estimate(3, "fourth", 0, 0) is None
+    assert receiver.pending_updates == []
+
+
+def test_phase_reference_table():
+    table = phase_table()
+    assert len(table) == 1536
+    assert [table.count(m) for m in range(4)] == [364, 404, 356, 412]
+    assert sorted(set(rx.CARRIERS)) == [k for k in range(-768, 769) if k != 0]
+    assert len(set(rx.BIN_INDEX)) == 1536
+
+
+def test_null_detector():
+    detector = rx.NullDetector()
+    assert not detector.block(1000, 4)
+    assert detector.mean == 1000
+    for _ in range(20):
+        assert not detector.block(10, 4)
+    assert detector.mean == 1000
+    assert detector.block(900, 4)
+    assert detector.mean == 1000 + (900 - 1000) // 8
+    detector = rx.NullDetector()
+    detector.block(1000, 4)
+    for _ in range(19):
+        detector.block(10, 4)
+    assert not detector.block(900, 4)
+
+
+def test_weights_of_a_delayed_channel_keep_their_size():
+    branch = rx.Branch(0)
+    delay = 37
+    k = rx.CARRIERS
+    spectrum = np.zeros(2048, dtype=complex)
+    spectrum[k % 2048] = 100 * np.exp(1j * np.pi / 2 * np.array(phase_table())) * np.exp(-2j * np.pi * k * delay / 2048)
+    y = np.fft.ifft(spectrum) * 2048
+    branch.prs(np.round(y.real).astype(np.int64), np.round(y.imag).astype(np.int64), delay, 0)
+    weight = branch.weight_re + 1j * branch.weight_im
+    assert np.median(np.abs(weight)) > 95
+    assert branch.peak_pos == delay
+
+
+def test_receiver_decodes_a_short_frame():
+    rng = np.random.default_rng(7)
+    symbols = gen_cases.first_frame(rng, 4)
+    channel = tx.Channel(slots=symbols[-1].start + tx.SYMBOL_LENGTH, level=gen_cases.LEVEL,
+                         snr_db=gen_cases.SNR_DB, seed=7)
+    re, im, valid = tx.receive(symbols, channel)
+    result = rx.Receiver(rx.Config(ctrl=0x2F1)).run(re, im, valid)
+    beats = np.array(result.beats)
+    assert len(beats) == 3 * 1536
+    assert beats[0, 0] == 1 and beats[1536, 0] == 1 and beats[3072, 0] == 1 and beats[:, 0].sum() == 3
+    errors = 0
+    for l in range(3):
+        step = symbols[3 + l].carriers * np.conj(symbols[2 + l].carriers)
+        block = beats[1536 * l:1536 * (l + 1)]
+        errors += np.sum(np.sign(block[:, 1]) != np.sign(np.round(step.real, 6)))
+        errors += np.sum(np.sign(block[:, 2]) != np.sign(np.round(step.imag, 6)))
+    assert errors == 0
+    assert result.registers[0x18] & 0xF == rx.ACQ << 1
+
+
+@pytest.mark.parametrize("name", ["workload", "gi_acq", "missed_strobe", "freq_offset"])
+def test_committed_case_matches_generator(name, tmp_path):
+    case = gen_cases.GENERATORS[name]()
+    gen_cases.write_case(case, tmp_path)
+    for path in sorted((tmp_path / name).iterdir()):
+        committed = gen_cases.CASES / name / path.name
+        assert committed.read_bytes() == path.read_bytes(), f"{committed} is out of date"
+
+
+def test_committed_fft_vectors_match_generator(tmp_path):
+    gen_cases.write_fft(tmp_path)
+    for path in sorted((tmp_path / "fft").iterdir()):
+        committed = gen_cases.CASES / "fft" / path.name
+        assert committed.read_bytes() == path.read_bytes(), f"{committed} is out of date"
+
+
+def short_record(seed, data_symbols):
+    rng = np.random.default_rng(seed)
+    symbols = gen_cases.first_frame(rng, data_symbols + 1)
+    channel = tx.Channel(slots=symbols[-1].start + tx.SYMBOL_LENGTH, level=gen_cases.LEVEL,
+                         snr_db=gen_cases.SNR_DB, seed=seed)
+    return tx.receive(symbols, channel)
+
+
+def test_overrun_cuts_a_symbol_and_zeroes_the_next():
+    re, im, valid = short_record(8, 3)
+    full = rx.Receiver(rx.Config(ctrl=0x2F1)).run(re, im, valid)
+    cut = rx.Receiver(rx.Config(ctrl=0x2F1), overrun={(0, 1): 1000}).run(re, im, valid)
+    assert len(full.beats) == 3 * 1536 and len(cut.beats) == 1000 + 2 * 1536
+    assert cut.beats[:1000] == full.beats[:1000]
+    second = cut.beats[1000:1000 + 1536]
+    assert second[0][0] == 1
+    assert all(u == 0 and v == 0 for _, u, v in second[1000:])
+    assert second[:1000] == full.beats[1536:1536 + 1000]
+    assert cut.beats[-1536:] == full.beats[-1536:]
+    assert cut.registers[0x18] >> 5 & 1 == 1 and full.registers[0x18] >> 5 & 1 == 0
+
+
+def test_commit_in_idle_loads_at_once():
+    re, im, valid = short_record(9, 2)
+    idle = rx.Config(ctrl=0x2F0)
+    running = rx.Config(ctrl=0x2F1)
+    result = rx.Receiver(idle, commits=[(64, running)]).run(re, im, valid)
+    direct = rx.Receiver(running).run(re, im, valid)
+    assert result.beats == direct.beats
+    assert result.registers == direct.registers
+    stopped = rx.Receiver(idle).run(re, im, valid)
+    assert stopped.beats == [] and stopped.registers[0x18] & 0xF == 0
