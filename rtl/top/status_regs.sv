@@ -1,0 +1,70 @@
+// Core status flags
+
+module status_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        axi_rst_n,
+
+  // partition pins
+  input  logic [3:0]  sts_overrun,
+  input  logic [3:0]  sts_missed,
+  input  logic [3:0]  cir_done,
+  input  logic [31:0] cir_peak_pwr [4],
+
+  // enabled branches
+  input  logic [3:0]  enable,
+
+  // W1C request from the register file
+  input  logic        clear_toggle,
+  input  logic [4:0]  clear_bits,
+
+  // register fields
+  output logic        overrun,
+  output logic [3:0]  missed,
+  output logic [31:0] peak_pwr [4]
+);
+
+  logic [3:0] overrun_pulse;
+  logic [3:0] missed_pulse;
+  logic       clear_seen;
+  logic       clear_now;
+  logic [4:0] clear_mask;
+
+  // take one W1C request per AXI write
+  assign clear_now  = (clear_toggle ^ clear_seen) & axi_rst_n;
+  assign clear_mask = clear_now ? clear_bits : 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_pulse <= '0;
+      missed_pulse  <= '0;
+      clear_seen    <= 1'b0;
+      overrun       <= 1'b0;
+      missed        <= '0;
+    end else begin
+      overrun_pulse <= sts_overrun;
+      missed_pulse  <= sts_missed;
+      clear_seen    <= clear_toggle;
+
+      // let a new event win over a clear in the same cycle
+      overrun <= |(overrun_pulse & enable) | (overrun & ~clear_mask[0]);
+      missed  <= (missed_pulse & enable) | (missed & ~clear_mask[4:1]);
+    end
+  end
+
+  // hold each branch's last peak power
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        peak_pwr[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (cir_done[b]) begin
+          peak_pwr[b] <= cir_peak_pwr[b];
+        end
+      end
+    end
+  end
+
+endmodule
