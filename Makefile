@@ -8,11 +8,56 @@ all: place-dab_branch place-dab_sync
 
 # Checks that CI runs on every landing
 .PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan
-ci: ci-flow ci-equivalence ci-early ci-floorplan
+ci: test ci-flow ci-equivalence ci-early ci-floorplan
 ci-flow: place-dab_branch
 ci-equivalence: equivalence-dab_branch
 ci-early: early-dab_branch early-dab_sync
 ci-floorplan: check-floorplan-dab_branch
+
+# Function: model self-tests, the engine's unit testbench, and sign-off's
+# bench and mutants at both levels
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+ENGINE_BENCH = $(BUILD)/engine_bench
+ENGINE_FILES = tb/fft_engine_tb.sv rtl/branch/fft_engine.sv rtl/branch/fft_butterfly.sv \
+  rtl/common/twiddle_rom.sv rtl/common/sram_512x64.sv \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+FUNCTION_CHECKS = lock,design,bench,mutants
+
+.PHONY: test test-docs test-model test-engine test-bench
+test: test-docs test-model test-engine test-bench
+
+test-docs:
+	for page in README.rst doc/*.rst; do python3 -m docutils --halt=warning $$page /dev/null; done
+
+test-model:
+	python3 -m pytest -q model
+
+test-engine: $(ENGINE_FILES)
+	@echo "Building the transform engine's unit testbench"
+	@mkdir -p $(ENGINE_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+	  --top-module fft_engine_tb -Mdir $(ENGINE_BENCH) -j 4 $(ENGINE_FILES) > $(ENGINE_BENCH)/build.log 2>&1 \
+	  || (tail -20 $(ENGINE_BENCH)/build.log; exit 1)
+	$(ENGINE_BENCH)/Vfft_engine_tb | tee $(ENGINE_BENCH)/run.log
+	grep -qx "BENCH PASS" $(ENGINE_BENCH)/run.log && ! grep -q "BENCH FAIL" $(ENGINE_BENCH)/run.log
+
+test-bench:
+	$(SIGNOFF) run signoff/dab_branch.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_dab_branch
+	$(SIGNOFF) run signoff/dab_sync.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_dab_sync
+
+# Layout pictures of both placed levels, for the documents
+PICTURE_LEFS_dab_branch = $(CHECK_LEFS)
+PICTURE_LEFS_dab_sync = $(CHECK_LEFS) $(BRANCH_RESULTS)/dab_branch.lef
+PICTURE_STAGE = 3_place
+
+.PHONY: pictures
+pictures: doc/images/dab_branch.png doc/images/dab_sync.png
+
+doc/images/%.png: $(BUILD)/%/checked.done flow/scripts/picture.tcl
+	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$(BUILD)/$*/$(call RESULTS,$*)/$(PICTURE_STAGE).def \
+	  PICTURE_OUT=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit flow/scripts/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+	test -s $@
 
 # Cell counts of both transform-engine sizes
 .PHONY: cell-counts

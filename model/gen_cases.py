@@ -118,11 +118,12 @@ def summary(case):
             f"missed {(status >> 6) & 0xF:04b}")
 
 
-def workload():
+def workload(data_symbols=8):
     rng = np.random.default_rng(11)
     config = rx.Config(ctrl=CTRL_RUN | CTRL_MASK_ALL | CTRL_TRACK)
-    channel = tx.Channel(slots=0, level=LEVEL, snr_db=SNR_DB, seed=11)
-    return build("workload", config, channel, first_frame(rng, 6), 4)
+    channel = tx.Channel(slots=0, level=LEVEL, snr_db=SNR_DB, frequency=40.0, seed=11,
+                         delays=(3.0, 5.5, 1.75, 7.25), phases=(0.9, -2.1, 1.6, -0.3))
+    return build("workload", config, channel, first_frame(rng, data_symbols + 2), data_symbols)
 
 
 def freq_offset(data_symbols=18):
