@@ -81,7 +81,7 @@
     "plusargs": [
       "+test=workload",
       "+test=sink +seed=3",
-      "+test=core_reset",
+      "+test=resets",
       "+test=axi_regs"
     ],
     "timescale": "1ns/1ps"

@@ -2,12 +2,8 @@
   "top": "dab_branch",
   "files": [
     "rtl/common/clock_gate.sv",
-    "rtl/common/clock_mux.sv",
-    "rtl/common/reset_sync.sv",
     "rtl/common/sram_256x32.sv",
-    "rtl/common/sram_512x32.sv",
     "rtl/common/sram_512x64.sv",
-    "rtl/common/sync_2ff.sv",
     "rtl/common/twiddle_rom.sv",
     "rtl/branch/bank_arbiter.sv",
     "rtl/branch/branch_control.sv",
@@ -39,6 +35,10 @@
   "bench": {
     "top": "dab_sync_tb",
     "files": [
+      "rtl/common/clock_mux.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sram_512x32.sv",
+      "rtl/common/sync_2ff.sv",
       "rtl/top/alignment.sv",
       "rtl/top/axi_slave.sv",
       "rtl/top/clock_reset.sv",
@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=sink +seed=3",
-      "+test=core_reset",
+      "+test=resets",
       "+test=axi_regs"
     ],
     "timescale": "1ns/1ps"

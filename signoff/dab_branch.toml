@@ -50,3 +50,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout flow"
+
+# the top's previous-symbol memory, which the bench around the partition holds
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -29,6 +29,8 @@ module status_regs (
   logic       clear_seen;
   logic       clear_now;
   logic [4:0] clear_mask;
+  logic       overrun_fresh;
+  logic [3:0] missed_fresh;
 
   // take one W1C request per AXI write
   assign clear_now  = (clear_toggle ^ clear_seen) & axi_rst_n;
@@ -41,14 +43,20 @@ module status_regs (
       clear_seen    <= 1'b0;
       overrun       <= 1'b0;
       missed        <= '0;
+      overrun_fresh <= 1'b0;
+      missed_fresh  <= '0;
     end else begin
       overrun_pulse <= sts_overrun;
       missed_pulse  <= sts_missed;
       clear_seen    <= clear_toggle;
+      overrun_fresh <= |(overrun_pulse & enable);
+      missed_fresh  <= missed_pulse & enable;
 
-      // let a new event win over a clear in the same cycle
-      overrun <= |(overrun_pulse & enable) | (overrun & ~clear_mask[0]);
-      missed  <= (missed_pulse & enable) | (missed & ~clear_mask[4:1]);
+      // A W1C write reaches the core one edge after the AXI edge at which it
+      // takes effect. Spare a flag set at that AXI edge, so that an event and
+      // a clear at the same edge leave the flag set.
+      overrun <= |(overrun_pulse & enable) | (overrun & ~(clear_mask[0] & ~overrun_fresh));
+      missed  <= (missed_pulse & enable) | (missed & ~(clear_mask[4:1] & ~missed_fresh));
     end
   end
 
