@@ -1,6 +1,7 @@
 # DAB diversity synchronizer
 
 include tools/flow.mk
+include mk/checks.mk
 
 # Both levels through placement
 .PHONY: all
@@ -45,16 +46,17 @@ test-bench:
 	$(SIGNOFF) run signoff/dab_branch.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_dab_branch
 	$(SIGNOFF) run signoff/dab_sync.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_dab_sync
 
-# Layout pictures of both placed levels, for the documents
+# Layout pictures of both levels, for the documents, from the routed DEF
+# where the level is routed and from the placed one before
 PICTURE_LEFS_dab_branch = $(CHECK_LEFS)
 PICTURE_LEFS_dab_sync = $(CHECK_LEFS) $(BRANCH_RESULTS)/dab_branch.lef
-PICTURE_STAGE = 3_place
+PICTURE_STAGE = $(if $(wildcard $(BUILD)/$(1)/gds.done),6_final,3_place)
 
 .PHONY: pictures
 pictures: doc/images/dab_branch.png doc/images/dab_sync.png
 
-doc/images/%.png: $(BUILD)/%/checked.done flow/scripts/picture.tcl
-	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$(BUILD)/$*/$(call RESULTS,$*)/$(PICTURE_STAGE).def \
+doc/images/%.png: $(BUILD)/%/checked.done flow/scripts/picture.tcl FORCE
+	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$(BUILD)/$*/$(call RESULTS,$*)/$(call PICTURE_STAGE,$*).def \
 	  PICTURE_OUT=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit flow/scripts/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 	test -s $@

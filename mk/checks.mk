@@ -1,0 +1,168 @@
+# Project's own checks
+#
+# Included by the root Makefile after tools/flow.mk. Each check also has a
+# -fault target that runs it on a bad input and passes only when it fails.
+
+include tools/checks.mk
+
+CHECKS = $(BUILD)/checks
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+MEMORY_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+MEMORY_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS_dab_branch = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+MACROS_dab_sync = RM_IHPSG13_1P_512x32_c2_bm_bist
+SIM_MODELS = $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+  $(MEMORY_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,$(MACROS_dab_branch) $(MACROS_dab_sync),$(MEMORY_MODELS)/$(macro).v)
+LEFS_dab_branch = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS_dab_branch),$(MEMORY_VIEWS)/lef/$(macro).lef)
+LEFS_dab_sync = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS_dab_sync),$(MEMORY_VIEWS)/lef/$(macro).lef) $(BRANCH_RESULTS)/dab_branch.lef
+SLOW_dab_branch = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS_dab_branch),$(MEMORY_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+SLOW_dab_sync = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS_dab_sync),$(MEMORY_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib) \
+  $(BRANCH_RESULTS)/dab_branch_slow.lib
+LEVEL_RESULTS = $(BUILD)/$(1)/$(call RESULTS,$(1))
+
+.PHONY: checks check-faults
+checks: check-reset-x $(foreach level,$(LEVELS),check-scan-$(level) check-yield-$(level) check-insertion-$(level))
+check-faults: check-reset-x-fault check-scan-fault check-yield-fault check-insertion-fault
+
+# Four-state reset simulation of the top
+RESET_X_SOURCES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/branch/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+define reset_x_run
+mkdir -p $(2) && \
+	  printf '%s\n' $(abspath tb/reset_xcheck_tb.sv) $(addprefix $(abspath $(1))/,$(RESET_X_SOURCES)) $(SIM_MODELS) > $(2)/files.f && \
+	  echo "Four-state reset simulation of dab_sync from $(1)" && \
+	  ( $(call four_state_sim,$(2)/files.f,reset_xcheck_tb,$(2)/run.log) || true ) && \
+	  cat $(2)/run.log
+endef
+
+.PHONY: check-reset-x check-reset-x-fault
+check-reset-x:
+	$(call reset_x_run,.,$(CHECKS)/reset_x)
+	grep -qx "RESET X PASS" $(CHECKS)/reset_x/run.log
+
+# Leave the output FIFO's count without reset in a copy of the register
+# transfer level, which must leave sb_valid unknown
+check-reset-x-fault:
+	rm -rf $(CHECKS)/reset_x_fault && mkdir -p $(CHECKS)/reset_x_fault
+	cp -r rtl $(CHECKS)/reset_x_fault/rtl
+	patch -d $(CHECKS)/reset_x_fault -p1 < tests/faults/reset_x_fifo_count.patch
+	$(call reset_x_run,$(CHECKS)/reset_x_fault,$(CHECKS)/reset_x_fault/sim)
+	grep -qx "RESET X FAIL" $(CHECKS)/reset_x_fault/sim/run.log
+	@echo "The reset check failed on the FIFO count without reset, as it must"
+
+# Scan shift simulation through every chain of the latest DEF of a level,
+# the routed one once it exists. The top's chains run through the
+# partition's netlist.
+SCAN_DEF = $(firstword $(wildcard $(addprefix $(call LEVEL_RESULTS,$(1))/,6_final.def 3_place.def)))
+
+define scan_run
+mkdir -p $(2) && \
+	  CHECK_LEFS="$(LEFS_$(1))" CHECK_DEF=$(3) CHECK_NETLIST=$(2)/$(1).v \
+	    openroad -exit -no_init -threads 2 scripts/check_scan_netlist.tcl > $(2)/netlist.log 2>&1 && \
+	  tail -1 $(2)/netlist.log && \
+	  python3 scripts/check_scan.py --prepare --level $(1) --chains $(call LEVEL_RESULTS,$(1))/scan_chains.txt \
+	    --netlist $(2)/$(1).v --out $(2) $(if $(filter dab_sync,$(1)),--partition-chains $(BRANCH_RESULTS)/scan_chains.txt) && \
+	  printf '%s\n' $(2)/scan_shift_tb.sv $(2)/$(1).v $(if $(filter dab_sync,$(1)),$(CHECKS)/scan_dab_branch/dab_branch.v) \
+	    $(SIM_MODELS) > $(2)/files.f && \
+	  ( $(call four_state_sim,$(2)/files.f,scan_shift_tb,$(2)/sim.log) || true ) && \
+	  python3 scripts/check_scan.py --level $(1) --expected $(2)/expected.txt --log $(2)/sim.log | tee $(2)/scan.rpt
+endef
+
+.PHONY: check-scan-dab_branch check-scan-dab_sync check-scan-fault
+check-scan-dab_branch:
+	$(call scan_run,dab_branch,$(CHECKS)/scan_dab_branch,$(call SCAN_DEF,dab_branch))
+
+check-scan-dab_sync: check-scan-dab_branch
+	$(call scan_run,dab_sync,$(CHECKS)/scan_dab_sync,$(call SCAN_DEF,dab_sync))
+
+# Take one flop out of chain 1 of the partition in a copy of its DEF, which
+# leaves that chain one shift short of its list
+check-scan-fault:
+	@mkdir -p $(CHECKS)/scan_fault
+	CHECK_LEFS="$(LEFS_dab_branch)" CHECK_DEF=$(call SCAN_DEF,dab_branch) CHECK_CHAINS=$(BRANCH_RESULTS)/scan_chains.txt \
+	  CHECK_DEF_OUT=$(CHECKS)/scan_fault/3_place.def openroad -exit -no_init tests/faults/scan_skip_flop.tcl \
+	  > $(CHECKS)/scan_fault/fault.log 2>&1 || (tail -5 $(CHECKS)/scan_fault/fault.log; exit 1)
+	@tail -1 $(CHECKS)/scan_fault/fault.log
+	! ( $(call scan_run,dab_branch,$(CHECKS)/scan_fault,$(CHECKS)/scan_fault/3_place.def) )
+	grep -q "^FAIL  chain 1:" $(CHECKS)/scan_fault/scan.rpt
+	@echo "The scan check failed on the shortened chain, as it must"
+
+# Yield rules on the latest DEF or database of a level, the placed DEF until
+# the level is routed. A database is written out as DEF first.
+YIELD_SOURCE = $(firstword $(YIELD_SOURCE_$(1)) $(wildcard $(addprefix $(call LEVEL_RESULTS,$(1))/,6_final.def 6_1_fill.odb 5_route.odb 3_place.def)))
+YIELD_DEF = $(if $(filter %.odb,$(call YIELD_SOURCE,$(1))),$(CHECKS)/yield_$(1)/$(basename $(notdir $(call YIELD_SOURCE,$(1)))).def,$(call YIELD_SOURCE,$(1)))
+RESERVED_TRACK = $(shell sed -n 's/^export RESERVED_TRACK_OFFSET *= *//p' flow/dab_sync/config.mk)
+
+define yield_run
+mkdir -p $(CHECKS)/yield_$(1) && \
+	  $(if $(filter %.odb,$(call YIELD_SOURCE,$(1))),CHECK_DB=$(call YIELD_SOURCE,$(1)) CHECK_DEF_OUT=$(call YIELD_DEF,$(1)) \
+	    $(CHECK_TIMER) scripts/check_export_def.tcl > $(CHECKS)/yield_$(1)/export.log 2>&1 &&) \
+	  python3 scripts/check_yield.py --level $(1) --def $(2) --lef $(LEFS_$(1)) --track-offset $(RESERVED_TRACK) \
+	    | tee $(CHECKS)/yield_$(1)/yield.rpt
+endef
+
+.PHONY: check-yield-dab_branch check-yield-dab_sync check-yield-fault
+check-yield-dab_branch check-yield-dab_sync: check-yield-%:
+	$(call yield_run,$*,$(call YIELD_DEF,$*))
+
+# Plant one fault for each rule: a flop pushed against its neighbour and a
+# clock trunk moved to Metal3 in the partition, and a Metal5 wire on a
+# reserved track at the top
+check-yield-fault:
+	@mkdir -p $(CHECKS)/yield_fault
+	python3 tests/faults/yield_faults.py --out $(CHECKS)/yield_fault --lef $(LEFS_dab_branch) \
+	  --placed $(call LEVEL_RESULTS,dab_branch)/3_place.def --routed $(call YIELD_DEF,dab_branch) --top $(call YIELD_DEF,dab_sync) \
+	  --track-offset $(RESERVED_TRACK)
+	! python3 scripts/check_yield.py --level dab_branch --def $(CHECKS)/yield_fault/padding.def --lef $(LEFS_dab_branch) \
+	  --rules padding | tee $(CHECKS)/yield_fault/padding.rpt
+	! python3 scripts/check_yield.py --level dab_branch --def $(CHECKS)/yield_fault/clock.def --lef $(LEFS_dab_branch) \
+	  --rules clock | tee $(CHECKS)/yield_fault/clock.rpt
+	grep -q "^      clk: " $(CHECKS)/yield_fault/clock.rpt
+	! python3 scripts/check_yield.py --level dab_sync --def $(CHECKS)/yield_fault/tracks.def --lef $(LEFS_dab_sync) \
+	  --rules tracks --track-offset $(RESERVED_TRACK) | tee $(CHECKS)/yield_fault/tracks.rpt
+	@echo "The yield checks failed on each planted fault, as they must"
+
+# Clock insertion delay at the slow corner on a database with the clock tree
+INSERTION_LIMIT_dab_branch = 2.2
+INSERTION_LIMIT_dab_sync = 5.1
+INSERTION_CLOCKS_dab_branch = clk_core
+INSERTION_CLOCKS_dab_sync = clk_core clk_axi
+INSERTION_STAGE = 4_cts
+INSERTION_TREE_FANOUT = 64
+PARTITION_CLOCK_LIMIT = 2.9
+PARTITION_INSERTION = $(shell awk 'NR > 1 && $$3 > worst { worst = $$3 } END { if (NR > 1) print worst }' $(CHECKS)/insertion_dab_branch/arrivals.txt 2>/dev/null)
+
+define insertion_run
+mkdir -p $(3) && \
+	  ( CHECK_LEVEL=$(1) CHECK_LIMIT=$(INSERTION_LIMIT_$(1)) CHECK_CLOCKS="$(INSERTION_CLOCKS_$(1))" CHECK_DB=$(2) \
+	    CHECK_LIBERTY="$(SLOW_$(1))" CHECK_LEFS="$(LEFS_$(1))" CHECK_SDC=$(SDC_$(1)) CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
+	    CHECK_TREE_FANOUT=$(INSERTION_TREE_FANOUT) CHECK_REPORT=$(3)/arrivals.txt \
+	    $(if $(filter dab_sync,$(1)),CHECK_PARTITION_LIMIT=$(PARTITION_CLOCK_LIMIT) CHECK_PARTITION_DELAY=$(PARTITION_INSERTION)) \
+	    $(CHECK_TIMER) scripts/check_insertion.tcl > $(3)/insertion.log 2>&1 || true ) && \
+	  grep -E "^(ok|FAIL|      |Measuring|INSERTION)" $(3)/insertion.log && \
+	  grep -q "^INSERTION PASS" $(3)/insertion.log
+endef
+
+.PHONY: check-insertion-dab_branch check-insertion-dab_sync check-insertion-fault
+check-insertion-dab_branch:
+	$(call insertion_run,dab_branch,$(call LEVEL_RESULTS,dab_branch)/$(INSERTION_STAGE).odb,$(CHECKS)/insertion_dab_branch)
+
+check-insertion-dab_sync: check-insertion-dab_branch
+	$(call insertion_run,dab_sync,$(call LEVEL_RESULTS,dab_sync)/$(INSERTION_STAGE).odb,$(CHECKS)/insertion_dab_sync)
+
+# Put a chain of delay cells at the root of the partition's tree in a copy of
+# its database, which must push the insertion delay over the limit
+check-insertion-fault:
+	@mkdir -p $(CHECKS)/insertion_fault
+	CHECK_DB=$(call LEVEL_RESULTS,dab_branch)/$(INSERTION_STAGE).odb CHECK_DB_OUT=$(CHECKS)/insertion_fault/slow_root.odb \
+	  $(CHECK_TIMER) tests/faults/insertion_slow_root.tcl > $(CHECKS)/insertion_fault/fault.log 2>&1 \
+	  || (tail -5 $(CHECKS)/insertion_fault/fault.log; exit 1)
+	@tail -1 $(CHECKS)/insertion_fault/fault.log
+	! ( $(call insertion_run,dab_branch,$(CHECKS)/insertion_fault/slow_root.odb,$(CHECKS)/insertion_fault) )
+	grep -q "^FAIL  clk_core at" $(CHECKS)/insertion_fault/insertion.log
+	@echo "The insertion check failed on the slowed root, as it must"
