@@ -7,9 +7,9 @@ specification, the interface specification or the floorplan and clocking
 plan, and the last two columns name the run that must show the fault is gone
 and the state of that run.
 
-Testbench runs are named as the top-level testbench runs them. No run has been
-made yet, so every entry reads "planned, not run yet" until its result is
-entered in the run records.
+Testbench runs are named as the top-level testbench runs them: ``workload``,
+``sink``, ``resets`` and ``axi_regs``. The states are those of the run
+records and of sign-off's bench check at both levels.
 
 First review
 ------------
@@ -32,8 +32,9 @@ First review
      - ``sb_ready`` is the one input that is not registered. It drives the
        load enable of the ``sb_`` output register and the read side of the
        FIFO directly.
-     - ``ready_random``
-     - planned, not run yet
+     - ``sink`` run (random ``sb_ready`` every cycle for one symbol,
+       scoreboard)
+     - passes
    * - DR-2
      - A stall reaches the partitions' carrier reads 3 cycles late, with about
        14 beats in flight, so a 2-entry skid buffer drops about 11 carriers
@@ -41,9 +42,9 @@ First review
      - serious
      - 32-entry output FIFO with a bypass when empty. The readout enable is
        withdrawn while fewer than 16 entries are free.
-     - ``stalls``, RTL assertion that the FIFO never overflows, 8-cycle
-       latency measured in ``workload``
-     - planned, not run yet
+     - ``sink`` run (short and long stalls), RTL assertion that the FIFO
+       never overflows, latency of 7 cycles
+     - passes
    * - DR-3
      - The frame-to-frame peak phase aliases beyond 5.2 Hz. A residual of
        114.5 Hz settles at 114.58 Hz and reports lock while the differential
@@ -51,9 +52,9 @@ First review
      - serious
      - Acquisition on the fourth-power estimate, tracking on the peak phase
        only within 2 Hz. The pull-in range is stated.
-     - ``freq_offset``, reference-model runs from +60 Hz, -90 Hz and along a
-       Doppler ramp
-     - planned, not run yet
+     - ``workload`` run (+40 Hz residual, LOOP against the model), model
+       runs from +60 Hz, -90 Hz and along a Doppler ramp
+     - passes; the ramp lags by up to 2.2 Hz
    * - DR-4
      - A window move of one sample between two differentially linked symbols
        turns carrier 768 by 135 degrees, and 1,024 of 1,536 carriers decide
@@ -61,9 +62,9 @@ First review
      - serious
      - The window start moves only at a frame start, across the null symbol.
        A fixed advance keeps 28,728 cycles between windows.
-     - ``window_move``, RTL assertion that the window start changes only at a
-       frame start
-     - planned, not run yet
+     - ``window_move`` case against the model (outside sign-off, 135 s),
+       RTL assertion that the window grid moves only at a frame start
+     - passes outside sign-off; no sign-off run reaches a frame start
    * - DR-5
      - An AXI reset shortly before a frame start loads reset values into the
        running core, and lock is lost for two frames. Writes split by a frame
@@ -71,8 +72,8 @@ First review
      - serious
      - A load happens only when one is pending. A commit or a core reset
        sets it, and the load or an AXI reset clears it.
-     - ``axi_reset``
-     - planned, not run yet
+     - ``resets`` run (AXI reset in mid-frame, configuration kept)
+     - passes; a split across a frame start is not run
    * - DR-6
      - Metal1 and Metal5 are both horizontal, so partition rails without a
        Metal5 strap directly above them float (about 278 a net).
@@ -80,7 +81,7 @@ First review
      - Vertical TopMetal1 straps tied to every rail by via stacks. Metal5
        straps only over the SRAMs, crossing their Metal4 supply pins.
      - signoff ``grid`` and ``ir`` runs of ``dab_branch``
-     - planned, not run yet
+     - not run yet
    * - DR-7
      - With the rails on the Metal5 track grid, only one rail in four can take
        a TopVia1 landing beside the reserved tracks, always of the same net,
@@ -89,7 +90,7 @@ First review
      - Rows offset by half a track, so two rails in four (one of each net)
        take stacks. Short Metal2 jumpers join the rails between them.
      - signoff ``grid`` run of ``dab_sync``, reserved-track check
-     - planned, not run yet
+     - reserved-track check passes on the placed top; grid not run
    * - DR-8
      - Counted from the clock pin, the 4.3 ns output delay fails the ``sb_``
        outputs at a clock latency above about 3.3 ns.
@@ -98,7 +99,7 @@ First review
        the block's registers. The 5.1 ns cap is split as 2.2 ns in the
        partition and 2.9 ns above it.
      - signoff ``timing`` run of ``dab_sync``, insertion-delay check
-     - planned, not run yet
+     - partition 1.49 to 1.67 ns; top not run
    * - DR-9
      - At ``BFLY_COUNT = 2`` two words one address bit apart pair only stage
        0 with another stage, so the transform takes about 10,300 cycles, not
@@ -106,17 +107,17 @@ First review
      - moderate
      - Each pass reads four words two address bits apart, two in each bank,
        and applies two stages to their eight samples.
-     - transform engine unit testbench at ``BFLY_COUNT`` 1 and 2 against the
-       model, with the engine's bank-conflict assertion
-     - planned, not run yet
+     - transform engine unit testbench at ``BFLY_COUNT`` 1 and 2 against
+       the model, with the engine's bank assertions
+     - passes
    * - DR-10
      - Previous-symbol banks chosen by carrier index collide: at ``d = 2``
        carrier 1 is read while carrier -2 is written, both in bank 1.
      - moderate
      - Bank ``p mod 3`` and address ``p div 3`` by output position ``p``.
-     - RTL assertion that no previous-symbol bank sees a read and a write in
-       one cycle, on every run
-     - planned, not run yet
+     - RTL assertion that no previous-symbol bank sees a read and a write
+       in one cycle, on every run
+     - passes
    * - DR-11
      - After an overrun at carrier 1,000, the next symbol is demodulated
        against the symbol before on 536 carriers, with full-size wrong soft
@@ -124,8 +125,8 @@ First review
      - moderate
      - The demodulator keeps the position where writing stopped and sends
        zero soft values above it in the next symbol.
-     - ``stalls`` (a stall long enough to overrun)
-     - planned, not run yet
+     - ``sink`` run (a 30,000-cycle stall forces an overrun)
+     - passes
    * - DR-12
      - A partition reset registered at the partition pin is a scan flop, so a
        0 shifted through it resets the partition during scan shift.
@@ -133,15 +134,15 @@ First review
      - ``rst_n`` comes straight from the top's synchronizer output, which
        ``scan_mode`` holds inactive.
      - scan shift simulation through every chain
-     - planned, not run yet
+     - passes on both placed levels
    * - DR-13
      - One lost ``smp2_valid`` puts branch 2 one sample late for the rest of
        the frame, turning its carriers by up to 135 degrees.
      - moderate
      - Every branch takes one sample in each 57-cycle slot of the top's
        timebase, and a slot without a strobe gives a zero sample and a flag.
-     - ``missed_strobe``
-     - planned, not run yet
+     - ``sink`` run on the ``missed_strobe`` case
+     - passes
    * - DR-14
      - Partitions of 1.23 x 1.05 mm with a 260 um band give 2.58 x 2.36 mm,
        aspect 1.093, outside 0.95 to 1.05.
@@ -149,7 +150,7 @@ First review
      - A band of about 370 um gives 2.58 x 2.47 mm, aspect 1.045. The outline
        is fixed at RTL freeze.
      - floorplan check (aspect, utilization, channel widths)
-     - planned, not run yet
+     - passes
 
 Second review
 -------------
@@ -172,8 +173,9 @@ Second review
      - Acquisition can start from the guard-interval correlation
        (``acq_gi``), which is unambiguous to 500 Hz. See the design
        specification, section Frequency loop.
-     - ``gi_acq``
-     - planned, not run yet
+     - ``resets`` run (``gi_acq`` case after the core reset, LOOP against
+       the model), model run from +150 Hz
+     - passes
    * - 2
      - Weights smoothed over several frames add products taken with
        different window positions or channel states, so carriers cancel
@@ -182,8 +184,8 @@ Second review
      - Each frame's weights come from that frame's products alone, smoothed
        over neighbouring carriers after the delay slope is removed. See the
        design specification, section Phase-reference unit.
-     - ``workload``, ``window_move``, reference-model check
-     - planned, not run yet
+     - every run against the model, ``window_move`` outside sign-off
+     - passes
    * - 3
      - A load pending from an earlier commit can take registers that the
        host is still writing, so a frame runs on a half-written
@@ -192,8 +194,9 @@ Second review
      - A commit copies every configuration register into a committed set in
        one cycle, and loads take only that set. See the design
        specification, section Configuration.
-     - ``axi_reset``
-     - planned, not run yet
+     - ``resets`` run (writes without a commit do not load; a commit
+       during a frame stays pending)
+     - passes; a split across a frame start is not run
    * - 4
      - A sink that takes 1,536 beats a symbol on average can still stall
        long enough within one symbol for the branches to overrun.
@@ -201,8 +204,8 @@ Second review
      - No design change. The sink's required service is stated: 1,536 beats
        within about 17,000 cycles of the symbol's first ``sb_valid``. See the
        interface specification, section Soft-bit stream.
-     - ``stalls``
-     - planned, not run yet
+     - ``sink`` run (stalls up to 30,000 cycles)
+     - passes
    * - 5
      - A reset asserted asynchronously reaches the flops of one domain in
        different cycles, so logic read by the other domain can take a
@@ -212,7 +215,7 @@ Second review
        is timed as well as release. See the design specification, section
        Resets.
      - signoff recovery and removal timing
-     - planned, not run yet
+     - met at placement (ideal clocks); not signed off
    * - 6
      - The clock tree has no target for the insertion delay that the tuner
        front end and the audio decoder use, so the block cannot be shown to
@@ -222,4 +225,4 @@ Second review
        lowest insertion delay within the 5.1 ns cap, and the integration
        notes give the delay at each corner.
      - insertion-delay check at each corner
-     - open, not run yet
+     - open
