@@ -32,6 +32,9 @@ FLOORPLAN_INPUTS = $(call NETLIST,$(1)) $(SDC_$(1)) flow/common.mk flow/$(1)/con
   $(addprefix flow/scripts/,tracks.tcl routing_layers.tcl cut_rows.tcl check_supplies.tcl scan_swap.tcl) \
   $(SCRIPTS_$(1))
 PLACE_INPUTS = $(BUILD)/$(1)/floorplan.hash $(addprefix flow/scripts/,padding.tcl scan_stitch.tcl check_supplies.tcl)
+CTS_INPUTS = $(BUILD)/$(1)/place.hash flow/route.mk $(SDC_$(1)) $(addprefix flow/scripts/,padding.tcl post_cts.tcl)
+GRT_INPUTS = $(BUILD)/$(1)/cts.hash $(addprefix flow/scripts/,pre_global_route.tcl routing_layers.tcl upper_clock_nets.tcl)
+ROUTE_INPUTS = $(BUILD)/$(1)/grt.hash flow/scripts/post_detail_route.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=/bin/false BRANCH_VIEW_DIR=$(BRANCH_RESULTS)
@@ -84,10 +87,43 @@ $(BUILD)/$(1)/checked.done: $(BUILD)/$(1)/place.done flow/scripts/check_placed.t
 	  RUN_LOG_NAME_STEM=check_placed | grep -E "^(Every|[0-9]+ macros|Placement is|Error)|unconstrained"
 	touch $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.done FORCE
+	$$(call content_hash,$$@,$$(call CTS_INPUTS,$(1)))
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.hash
+	@echo "Clock tree of $(1)"
+	$(call ORFS,$(1)) do-cts
+	touch $$@
+
+$(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.done FORCE
+	$$(call content_hash,$$@,$$(call GRT_INPUTS,$(1)))
+
+$(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/grt.hash
+	@echo "Global route of $(1)"
+	$(call ORFS,$(1)) do-5_1_grt
+	touch $$@
+
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.done FORCE
+	$$(call content_hash,$$@,$$(call ROUTE_INPUTS,$(1)))
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.hash
+	@echo "Detailed route and fill of $(1)"
+	$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/route.done
+	@echo "Final report and GDS of $(1)"
+	$(call ORFS,$(1)) do-finish do-gds
+	touch $$@
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) gds-$(1)
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.done
 place-$(1): $(BUILD)/$(1)/checked.done
+cts-$(1): $(BUILD)/$(1)/cts.done
+grt-$(1): $(BUILD)/$(1)/grt.done
+route-$(1): $(BUILD)/$(1)/route.done
+gds-$(1): $(BUILD)/$(1)/gds.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -99,12 +135,13 @@ report-$(1)-$(2):
 	  SDC_FILE=$(CURDIR)/$(SDC_$(1)) REPORT_FILE=$(BUILD)/$(1)/$(2).figures
 	@cat $(BUILD)/$(1)/$(2).figures
 endef
-$(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_3_place_gp 3_5_place_dp 3_place,$(eval $(call report_rules,$(level),$(stage)))))
+REPORT_STAGES = 2_floorplan 3_3_place_gp 3_5_place_dp 3_place 4_cts 5_1_grt 5_route 6_final
+$(foreach level,$(LEVELS),$(foreach stage,$(REPORT_STAGES),$(eval $(call report_rules,$(level),$(stage)))))
 
-# Partition views for the top, from the placed partition until it is routed
-VIEW_SOURCE = 3_place
+# Partition views and layout for the top, from the routed partition
+VIEW_SOURCE = 6_final
 
-$(BUILD)/dab_branch/views.done: $(BUILD)/dab_branch/place.done $(SDC_dab_branch) flow/scripts/write_views.tcl
+$(BUILD)/dab_branch/views.done: $(BUILD)/dab_branch/gds.done $(SDC_dab_branch) flow/scripts/write_views.tcl
 	@echo "Views of dab_branch"
 	grep -v '^ *set_driving_cell' $(SDC_dab_branch) > $(BUILD)/dab_branch/views.sdc
 	for corner in slow fast typ; do \
@@ -112,6 +149,7 @@ $(BUILD)/dab_branch/views.done: $(BUILD)/dab_branch/place.done $(SDC_dab_branch)
 	    VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SDC=$(BUILD)/dab_branch/views.sdc \
 	    RUN_LOG_NAME_STEM=views_$$corner > /dev/null; \
 	done
+	cp $(BRANCH_RESULTS)/6_final.gds $(BRANCH_RESULTS)/dab_branch.gds
 	touch $@
 
 .PHONY: views-dab_branch
@@ -137,25 +175,27 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 .PHONY: check-floorplan
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
-# Equivalence of the placed partition netlist with the register transfer
-# level. eqcheck takes no path through a link and no input in its working
-# folder, so it runs in the real build folder with its inputs one below.
+# Equivalence of the placed and the routed partition netlist with the
+# register transfer level. eqcheck takes no path through a link and no input
+# in its working folder, so it runs in the real build folder with its inputs
+# one below.
 LIBERTY_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-EQUIVALENCE = $(realpath $(BUILD))/dab_branch/equivalence
 COMMA := ,
 SPACE := $(eval) $(eval)
 LIBERTY_LIST = $(subst $(SPACE),$(COMMA)$(SPACE),$(foreach lib,$(LIBERTY_SLOW),'$(lib)'))
 
-.PHONY: equivalence-dab_branch
-equivalence-dab_branch: $(BUILD)/dab_branch/checked.done
-	@echo "Equivalence of the placed dab_branch netlist"
-	rm -rf $(EQUIVALENCE) && mkdir -p $(EQUIVALENCE)/in
+# Target, stage done first, database, folder
+define equivalence_rules
+.PHONY: $(1)
+$(1): $(2)
+	@echo "Equivalence of dab_branch from $(3)"
+	rm -rf $(4) && mkdir -p $(4)/in
 	$(GATESYN) ref --top dab_branch $(addprefix --lib ,$(LIBERTY_SLOW)) --remove-port scan_out \
-	  --findings $(EQUIVALENCE)/in/findings.txt -o $(EQUIVALENCE)/in/ref.v $(RTL_dab_branch) > $(EQUIVALENCE)/ref.log 2>&1
+	  --findings $(4)/in/findings.txt -o $(4)/in/ref.v $(RTL_dab_branch) > $(4)/ref.log 2>&1
 	$(call ORFS,dab_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl \
-	  NETLIST_OUT=$(EQUIVALENCE)/in/net.v RUN_LOG_NAME_STEM=write_netlist > /dev/null
-	cp -r $(BUILD)/dab_branch/synth/stages $(EQUIVALENCE)/in/stages
+	  NETLIST_SOURCE=$(3) NETLIST_OUT=$(4)/in/net.v RUN_LOG_NAME_STEM=write_netlist_$(3) > /dev/null
+	cp -r $(BUILD)/dab_branch/synth/stages $(4)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -170,9 +210,12 @@ equivalence-dab_branch: $(BUILD)/dab_branch/checked.done
 	  "constants: {scan_en: 0, scan_mode: 0}" \
 	  "hints: ['in/stages']" \
 	  "report_json: 'report.json'" \
-	  "budget_wall_s: 900" > $(EQUIVALENCE)/job.yaml
-	cd $(EQUIVALENCE) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
-	tail -3 $(EQUIVALENCE)/eqcheck.log
+	  "budget_wall_s: 900" > $(4)/job.yaml
+	cd $(4) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
+	tail -3 $(4)/eqcheck.log
+endef
+$(eval $(call equivalence_rules,equivalence-dab_branch,$(BUILD)/dab_branch/checked.done,3_place,$(realpath $(BUILD))/dab_branch/equivalence))
+$(eval $(call equivalence_rules,equivalence-dab_branch-routed,$(BUILD)/dab_branch/gds.done,6_final,$(realpath $(BUILD))/dab_branch/equivalence_routed))
 
 # Early sign-off of each level: the placed partition's DEF, and the top's
 # synthesized netlist where CI does not place the top
