@@ -35,7 +35,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_supplies.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/check_supplies.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -43,3 +42,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Supply straps on TopMetal1, on one pitch across both levels
 export STRAP_WIDTH = 4.0
 export STRAP_PITCH = 72.96
+
+# Clock tree, routing and finishing, hashed with those stages
+include $(PROJECT_DIR)/flow/route.mk

@@ -12,3 +12,13 @@ r04,dab_branch,3_6_place_repair_timing,0.000,0.000,0.040,not routed,not routed,5
 r04,dab_sync,3_3_place_gp,-1.365,-23.220,-0.378,not routed,not routed,429672,0.422,r04_outline.rst
 r04,dab_sync,3_5_place_dp,-1.729,-26.576,-0.392,not routed,not routed,431849,0.425,r04_outline.rst
 r04,dab_sync,3_6_place_repair_timing,0.000,0.000,0.049,not routed,not routed,432482,0.425,r04_outline.rst
+r05,dab_branch,4_cts,0.000,0.000,0.086,not routed,not routed,581083,0.628,r05_partition_route.rst
+r05,dab_branch,5_1_grt,0.000,0.000,0.091,0,not routed,584280,0.632,r05_partition_route.rst
+r05,dab_branch,6_final,0.000,0.000,0.100,0,0,584280,0.632,r05_partition_route.rst
+r06,dab_branch,3_place,0.000,0.000,0.041,not routed,not routed,566826,0.613,r06_partition_gds.rst
+r06,dab_branch,4_cts,0.000,0.000,0.090,not routed,not routed,581312,0.628,r06_partition_gds.rst
+r06,dab_branch,5_1_grt,0.000,0.000,0.091,0,not routed,586249,0.634,r06_partition_gds.rst
+r06,dab_branch,6_final,0.000,0.000,0.099,0,0,586249,0.634,r06_partition_gds.rst
+r07,dab_branch,4_cts,0.000,0.000,0.090,not routed,not routed,581312,0.628,r07_partition_clock_layers.rst
+r07,dab_branch,5_1_grt,0.000,0.000,0.090,0,not routed,585701,0.633,r07_partition_clock_layers.rst
+r07,dab_branch,6_final,0.000,0.000,0.115,0,0,585701,0.633,r07_partition_clock_layers.rst

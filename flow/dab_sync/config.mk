@@ -12,6 +12,7 @@ export ADDITIONAL_LEFS += $(BRANCH_VIEW_DIR)/dab_branch.lef
 export ADDITIONAL_SLOW_LIBS += $(BRANCH_VIEW_DIR)/dab_branch_slow.lib
 export ADDITIONAL_FAST_LIBS += $(BRANCH_VIEW_DIR)/dab_branch_fast.lib
 export ADDITIONAL_TYP_LIBS += $(BRANCH_VIEW_DIR)/dab_branch_typ.lib
+export ADDITIONAL_GDS += $(BRANCH_VIEW_DIR)/dab_branch.gds
 
 # Outline: two partitions and the vertical arm across, two partitions and
 # the band up. The rows fill the die, and the Metal5 tracks lie half a track

@@ -11,9 +11,24 @@ foreach corner {slow fast} {
   }
 }
 read_db $results/$stage.odb
+
+# Time behind the tree with its latency, and the budgets counted from it
+set built [expr {[string index $stage 0] >= 4}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Take the wires from the latest stage that has them
+switch -glob $stage {
+  5_1_* { estimate_parasitics -global_routing }
+  5_* - 6_* { extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES) }
+  default { estimate_parasitics -placement }
+}
 
 set block [ord::get_db_block]
 set report [open $::env(REPORT_FILE) w]
@@ -54,3 +69,7 @@ close $report
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $::env(REPORT_FILE).paths
 report_checks -path_delay min -group_path_count 5 -digits 3 > $::env(REPORT_FILE).hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_FILE).electrical
+if {$built} {
+  report_clock_latency -include_internal_latency -digits 3 > $::env(REPORT_FILE).clock
+  report_clock_skew -digits 3 >> $::env(REPORT_FILE).clock
+}

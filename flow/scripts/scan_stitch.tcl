@@ -105,8 +105,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set chain 0
 foreach segment $chains {
-  set previous [port_net $block "scan_in\[$chain\]"]
-  free_from_tie $previous
+  set in_net [port_net $block "scan_in\[$chain\]"]
+  free_from_tie $in_net
+
+  # Buffer the port, so that no scan pin meets the flop directly
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  buffer_into $block $in_net $previous "scan_in_buffer_$chain" [port_location $block "scan_in\[$chain\]"]
+
   foreach inst $segment {
     set data_in [$inst findITerm SCD]
     $data_in disconnect

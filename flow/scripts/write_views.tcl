@@ -9,9 +9,13 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+
+# Time the clock through the built tree, so that the model carries its latency
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
