@@ -60,6 +60,34 @@ padded cell takes two sites of 0.48 x 3.78 um, 3.63 um². Even if all 18,000
 cells were padded, that is 65,318 um², or 8.3% of the 791,704 um² of free core
 area (est.).
 
+Measured outline
+----------------
+
+The outline now follows the partition's synthesized cell area of
+482,108 um² at ``BFLY_COUNT = 1``. The width is set by the north row and by
+the TopMetal1 strap pitch of 72.96 um, with the first strap 12.96 um inside
+each edge, so that the straps lie symmetric about the partition's centre line
+and the east copies stay on the top's pitch.
+
+=============================== ========================= ==========================================
+Quantity                        Value                     Derivation
+=============================== ========================= ==========================================
+Partition width                 1,266.24 um               2 x 12.96 + 17 x 72.96
+Core height                     1,134.00 um (300 rows)    (499,796 + 482,108 / 0.52) / 1,256.64,
+                                                          down to whole rows
+Partition utilization           52.1% as synthesized      482,108 / (1,256.64 x 1,134.00 - 499,796)
+Partition die                   1,266.24 x 1,141.56 um    core plus one row above and below
+Vertical arm                    120 um                    1,266.24 + 120 = 19 x 72.96
+Band                            370.44 um                 98 rows
+Block                           2,652.48 x 2,653.56 um    2 x 1,266.24 + 120, 2 x 1,141.56 + 370.44
+Aspect                          1.000                     within 0.95 to 1.05
+=============================== ========================= ==========================================
+
+Placement adds scan flops, clock gates, buffers and the repair's cells, so the
+placed partition's utilization is 61.4% and the routed one's 63.3%. The
+estimates in the rest of this page are kept for reference. The outline is
+fixed at RTL freeze.
+
 Partition
 ---------
 
