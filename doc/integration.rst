@@ -104,9 +104,10 @@ Routing over the block
 Signals inside the block use Metal1 to Metal5, and its power grid uses Metal5
 and TopMetal1. TopMetal2 is yours. Every fourth Metal5 track, counted from the
 die's lower edge, stays free outside the partitions for chip nets crossing the
-block. The first offset of these tracks will be stated here once the top's
-grid exists. The tracks cross the whole width of the block only in the band,
-about 370 / 1.68 = 220 tracks (first estimate). At the height of a partition
+block. The top's Metal5 tracks lie 0.21 um above the row grid, so the reserved
+tracks are at y = 0.21 + 1.68 k um from the die's lower edge (run r04). The
+tracks cross the whole width of the block only in the band, 370.44 / 1.68 =
+220 tracks. At the height of a partition
 they are free only across the 120 um vertical arm.
 
 Power
@@ -122,17 +123,18 @@ Hand-off views
 --------------
 
 The Makefile builds these views from the repository and the installed tools.
-None has been built yet.
+The partition's views come from its routed database (run r07). The top is not
+routed yet.
 
 ====================== ============================================== =============
 View                   Content                                        State
 ====================== ============================================== =============
-GDS                    layout of ``dab_branch`` and ``dab_sync``      not built yet
-LEF                    abstract with pins, obstructions and supply    not built yet
+GDS                    layout of ``dab_branch`` and ``dab_sync``      partition only
+LEF                    abstract with pins, obstructions and supply    partition only
                        straps
-Liberty                timing model at the slow and fast corners      not built yet
+Liberty                timing model at the slow and fast corners      partition only
 Netlist                routed Verilog netlist                         not built yet
 SPEF                   extracted parasitics                           not built yet
 SDC                    constraints for the functional and shift modes not built yet
-Yield rule reports     one check report for each of the three rules   not built yet
+Yield rule reports     one check report for each of the three rules   partition only
 ====================== ============================================== =============
