@@ -52,7 +52,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -82,7 +82,9 @@
       "+test=workload",
       "+test=sink +seed=3",
       "+test=resets",
-      "+test=axi_regs"
+      "+test=axi_regs",
+      "+test=prs_freq",
+      "+test=scan_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -24,6 +24,10 @@ CTRL_RUN = 0x001
 CTRL_MASK_ALL = 0x0F0
 CTRL_ACQ_GI = 0x100
 CTRL_TRACK = 0x200
+CTRL_MASK_ODD = 0x0A0
+
+# host word of 8 kHz, which turns the rotator phase a full turn in 256 slots
+HOST_FREQ = 0x010000
 
 # check these registers at the end of a case, under these masks
 STATUS_MASK = 0x0000F03F
@@ -173,6 +177,22 @@ def window_move():
     return build("window_move", config, channel, symbols, 4, frames=1)
 
 
+def prs_freq():
+    rng = np.random.default_rng(16)
+    config = rx.Config(ctrl=CTRL_RUN | CTRL_MASK_ODD | CTRL_TRACK, freq=HOST_FREQ)
+    channel = tx.Channel(slots=0, level=LEVEL, snr_db=SNR_DB, frequency=HOST_FREQ * HZ_PER_UNIT, seed=16,
+                         gains=(1.0, 0.7, 0.6, 1.0), delays=(4.0, 2.0, 6.0, 9.0), phases=(0.6, -1.4, 2.4, 0.8))
+
+    # Shorten the null symbol to 21 blocks, one more than the detector
+    # needs, so that the case reaches the end of the phase reference early.
+    lead = rx.BLOCK
+    frame_start = lead + 21 * rx.BLOCK - tx.NULL_LENGTH
+    carriers = np.exp(1j * np.pi / 4 * (2 * rng.integers(0, 4, 1536) + 1))
+    symbols = [tx.Symbol(lead - tx.SYMBOL_LENGTH, tx.SYMBOL_LENGTH, carriers)]
+    symbols += tx.frame_symbols(rng, frame_start, 0, 2)
+    return build("prs_freq", config, channel, symbols, 0)
+
+
 def fft_vectors():
     """Inputs and outputs of the transform engine's unit testbench."""
     rng = np.random.default_rng(21)
@@ -275,6 +295,7 @@ GENERATORS = {
     "gi_acq": gi_acq,
     "missed_strobe": missed_strobe,
     "window_move": window_move,
+    "prs_freq": prs_freq,
 }
 
 

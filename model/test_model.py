@@ -176,7 +176,7 @@ def test_receiver_decodes_a_short_frame():
     assert result.registers[0x18] & 0xF == rx.ACQ << 1
 
 
-@pytest.mark.parametrize("name", ["workload", "gi_acq", "missed_strobe", "freq_offset"])
+@pytest.mark.parametrize("name", ["workload", "gi_acq", "missed_strobe", "freq_offset", "prs_freq"])
 def test_committed_case_matches_generator(name, tmp_path):
     case = gen_cases.GENERATORS[name]()
     gen_cases.write_case(case, tmp_path)

@@ -208,6 +208,10 @@ module dab_sync_tb;
   longint axi_quiet_from = 64'h7FFFFFFFFFFFFFFF;
   longint axi_quiet_to = 0;
 
+  // shift clock, 25 MHz
+  localparam real SCAN_PERIOD_NS = 40.0;
+  bit scan_run = 1'b0;
+
   // AXI bookkeeping
   bit axi_strict;
   longint read_sample_edge;
@@ -270,6 +274,17 @@ module dab_sync_tb;
 
   always @(posedge clk_core)
     cycle <= cycle + 1;
+
+  // toggle scan_clk only while a test asks for it
+  initial begin
+    forever begin
+      wait (scan_run);
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
+    end
+  end
 
   // stop a run that hangs
   always @(posedge clk_core) begin
@@ -1599,6 +1614,122 @@ module dab_sync_tb;
     expect_reg("STATUS.state after run cleared", REG_STATUS, 32'h0, 32'hE);
   endtask
 
+  // write over AXI on scan_clk, with every channel ready at once
+  task automatic scan_write(input logic [7:0] address, input logic [31:0] data);
+    bit address_done;
+    bit data_done;
+    bit address_now;
+    bit data_now;
+    int steps;
+    @(negedge scan_clk);
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    steps = 0;
+    while (!(address_done && data_done) || s_axi_bvalid !== 1'b1) begin
+      address_now = s_axi_awvalid && s_axi_awready === 1'b1;
+      data_now = s_axi_wvalid && s_axi_wready === 1'b1;
+      @(negedge scan_clk);
+      if (address_now) begin
+        address_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_now) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      steps++;
+      if (steps > 50) begin
+        report_error($sformatf("write 0x%02h on scan_clk never answered", address));
+        break;
+      end
+    end
+    if (s_axi_bvalid === 1'b1 && s_axi_bresp !== 2'b00)
+      report_error($sformatf("write 0x%02h on scan_clk answered %b", address, s_axi_bresp));
+    @(negedge scan_clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+  endtask
+
+  // read over AXI on scan_clk
+  task automatic scan_read(input logic [7:0] address, output logic [31:0] data);
+    int steps;
+    @(negedge scan_clk);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    data = 'x;
+    steps = 0;
+    while (s_axi_rvalid !== 1'b1) begin
+      if (s_axi_arready === 1'b1) begin
+        @(negedge scan_clk);
+        s_axi_arvalid = 1'b0;
+      end else begin
+        @(negedge scan_clk);
+      end
+      steps++;
+      if (steps > 50) begin
+        report_error($sformatf("read 0x%02h on scan_clk never answered", address));
+        break;
+      end
+    end
+    data = s_axi_rdata;
+    @(negedge scan_clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // A commit on scan_clk must reach the core, whose root follows scan_clk in
+  // scan mode. Switch the muxes while every clock is low to avoid a runt edge.
+  task automatic test_scan_mode();
+    logic [31:0] data;
+    logic [31:0] status;
+    int reads;
+    watchdog_limit = cycle + 100000;
+    expect_reg("STATUS before scan mode", REG_STATUS, 32'h0, 32'h1E);
+
+    // select scan_clk at both roots
+    axi_point();
+    scan_mode = 1'b1;
+    scan_run = 1'b1;
+    $display("cycle %0d: scan_mode high, scan_clk running at %0.1f ns", cycle, SCAN_PERIOD_NS);
+    repeat (4) @(negedge scan_clk);
+
+    // commit a run on scan_clk
+    scan_read(REG_ID, data);
+    check_value("ID read on scan_clk", data, ID_VALUE, 32'hFFFFFFFF);
+    scan_write(REG_CTRL, 32'hF1);
+    scan_write(REG_COMMIT, 32'h1);
+    reads = 0;
+    forever begin
+      scan_read(REG_STATUS, status);
+      reads++;
+      if (status[STATUS_LOAD_PENDING] === 1'b0 || reads >= 20)
+        break;
+    end
+    $display("cycle %0d: STATUS %08h on scan_clk after %0d reads", cycle, status, reads);
+    check_value("STATUS after a commit on scan_clk", status, 32'h2, 32'h1E);
+
+    // return both roots to the functional clocks
+    scan_run = 1'b0;
+    repeat (3) #(SCAN_PERIOD_NS);
+    axi_point();
+    scan_mode = 1'b0;
+    $display("cycle %0d: scan_mode low", cycle);
+    repeat (4) axi_point();
+    expect_reg("STATUS after scan mode", REG_STATUS, 32'h2, 32'h1E);
+    write_reg(REG_CTRL, 32'hF0);
+    write_reg(REG_COMMIT, 32'h1);
+    wait_load_done(4);
+    expect_reg("STATUS.state after run cleared", REG_STATUS, 32'h0, 32'hE);
+  endtask
+
   // run the test named by the plusargs
   initial begin
     cycle = 0;
@@ -1688,7 +1819,8 @@ module dab_sync_tb;
       "sink": test_sink();
       "resets": test_resets();
       "axi_regs": test_axi_regs();
-      "freq_offset", "gi_acq", "missed_strobe", "window_move": test_case_only();
+      "scan_mode": test_scan_mode();
+      "freq_offset", "gi_acq", "missed_strobe", "window_move", "prs_freq": test_case_only();
       default: report_error({"unknown test ", test_name});
     endcase
     finish_bench();
