@@ -32,8 +32,8 @@ FLOORPLAN_INPUTS = $(call NETLIST,$(1)) $(SDC_$(1)) flow/common.mk flow/$(1)/con
   $(addprefix flow/scripts/,tracks.tcl routing_layers.tcl cut_rows.tcl check_supplies.tcl scan_swap.tcl) \
   $(SCRIPTS_$(1))
 PLACE_INPUTS = $(BUILD)/$(1)/floorplan.hash $(addprefix flow/scripts/,padding.tcl scan_stitch.tcl check_supplies.tcl)
-CTS_INPUTS = $(BUILD)/$(1)/place.hash flow/route.mk $(SDC_$(1)) $(addprefix flow/scripts/,padding.tcl post_cts.tcl)
-GRT_INPUTS = $(BUILD)/$(1)/cts.hash $(addprefix flow/scripts/,pre_global_route.tcl routing_layers.tcl upper_clock_nets.tcl)
+CTS_INPUTS = $(BUILD)/$(1)/place.hash flow/route.mk $(SDC_$(1)) $(addprefix flow/scripts/,padding.tcl post_cts.tcl balance_clocks.tcl)
+GRT_INPUTS = $(BUILD)/$(1)/cts.hash $(addprefix flow/scripts/,pre_global_route.tcl routing_layers.tcl partition_antennas.tcl upper_clock_nets.tcl)
 ROUTE_INPUTS = $(BUILD)/$(1)/grt.hash flow/scripts/post_detail_route.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
