@@ -22,3 +22,7 @@ r06,dab_branch,6_final,0.000,0.000,0.099,0,0,586249,0.634,r06_partition_gds.rst
 r07,dab_branch,4_cts,0.000,0.000,0.090,not routed,not routed,581312,0.628,r07_partition_clock_layers.rst
 r07,dab_branch,5_1_grt,0.000,0.000,0.090,0,not routed,585701,0.633,r07_partition_clock_layers.rst
 r07,dab_branch,6_final,0.000,0.000,0.115,0,0,585701,0.633,r07_partition_clock_layers.rst
+r08,dab_sync,4_cts,0.000,0.000,0.100,not routed,not routed,441659,0.434,r08_top_clock_tree.rst
+r09,dab_sync,3_place,0.000,0.000,0.051,not routed,not routed,433155,0.426,r09_top_global_route.rst
+r09,dab_sync,4_cts,0.000,0.000,0.100,not routed,not routed,445704,0.438,r09_top_global_route.rst
+r09,dab_sync,5_1_grt,,,,13258,not routed,,,r09_top_global_route.rst

@@ -35,7 +35,20 @@ export STRAP_OFFSET = 12.96
 export PARTITION_STRAP_OFFSET = 12.96
 export RESERVED_TRACK_OFFSET = 0
 
+# Lay no soft blockages around the macros. With a halo the macro step blocks
+# the whole vertical arm and the strips beside the east bank, and the cells
+# then fill 67% of the rows left in the band. The row cuts keep the cells off
+# the macro edges all the same.
+export MACRO_PLACE_HALO = 0 0
+
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_PARTITION_CHAINS = 2
+
+# Clock tree. The tree builder balances each clock on its own, and the AXI
+# clock is timed as synchronous with the core clock, so a buffer chain after
+# the AXI clock mux brings its tree to the core tree's mean arrival.
+export BALANCE_CLOCKS = clk_axi u_clock_reset.u_axi_mux.u_cell/X
+export BALANCE_REFERENCE = clk_core
+export CLOCK_DELAY_CELL = sg13g2_buf_2

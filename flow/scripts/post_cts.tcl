@@ -1,5 +1,10 @@
 # Repair after the clock tree
 
+# Balance the clocks that the tree builder built apart
+if {[info exists ::env(BALANCE_CLOCKS)]} {
+  source $::env(FLOW_SCRIPTS)/balance_clocks.tcl
+}
+
 # Count the port budgets from the tree's mean arrival, as sign-off does
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_SCRIPTS)/padding.tcl
 source $::env(FLOW_SCRIPTS)/routing_layers.tcl
+source $::env(FLOW_SCRIPTS)/partition_antennas.tcl
 
 # Keep the clock nets above the leaf level on Metal4 and Metal5. The layer
 # range of the clocks alone leaves out the nets into the clock gates.
