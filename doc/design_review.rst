@@ -226,3 +226,30 @@ Second review
        notes give the delay at each corner.
      - insertion-delay check at each corner
      - open
+
+Found in layout
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 20 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-15
+     - The row of three previous-symbol banks fills 1,249.92 um of the
+       1,266.24 um east band and obstructs Metal1 to Metal4, and Metal5 runs
+       across, so no wire crosses the row from north to south. About 350
+       nets of the top have pins on both sides, and global route of the top
+       overflows by 13,258 tracks, 5,467 of them over the banks.
+     - serious
+     - None yet. The floorplan must give the crossing nets a way, for
+       example vertical channels between the banks, which need a wider
+       block, or a placement that keeps the logic of the two strips apart.
+       The change affects the plan's outline and gets the same review.
+     - global route of ``dab_sync`` (run r09)
+     - open

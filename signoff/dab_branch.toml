@@ -54,3 +54,10 @@ reason = "scan flops are swapped in and the chains stitched by the layout flow"
 # the top's previous-symbol memory, which the bench around the partition holds
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# scan_mode acts at the top (clock muxes, reset bypass); the partition's own
+# port keeps the scan controls of every level alike
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition reaches scan mode through the top's clock mux and reset bypass, so nothing inside reads the port"
