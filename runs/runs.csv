@@ -26,3 +26,7 @@ r08,dab_sync,4_cts,0.000,0.000,0.100,not routed,not routed,441659,0.434,r08_top_
 r09,dab_sync,3_place,0.000,0.000,0.051,not routed,not routed,433155,0.426,r09_top_global_route.rst
 r09,dab_sync,4_cts,0.000,0.000,0.100,not routed,not routed,445704,0.438,r09_top_global_route.rst
 r09,dab_sync,5_1_grt,,,,13258,not routed,,,r09_top_global_route.rst
+r11,dab_sync,3_place,0.000,0.000,0.086,not routed,not routed,436447,0.429,r11_top_bank_floorplan.rst
+r11,dab_sync,4_cts,0.000,0.000,0.100,not routed,not routed,445199,0.438,r11_top_bank_floorplan.rst
+r11,dab_sync,5_1_grt,0.000,0.000,0.078,2496,not routed,448779,0.441,r11_top_bank_floorplan.rst
+r11,dab_sync,6_final,0.000,0.000,0.051,2496,0,448779,0.441,r11_top_bank_floorplan.rst

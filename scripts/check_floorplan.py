@@ -219,10 +219,19 @@ def check_top(die, core, components, pins, sizes, variables, blockages, shapes):
         master, placed_x, placed_y, placed_orientation = components.get(name, ("", -1, -1, ""))
         check(master == "dab_branch" and placed_orientation == orientation,
               f"dab_sync: {name} is {ORIENTATIONS.get(placed_orientation)}, expected {ORIENTATIONS[orientation]}")
+    bank_width, bank_height = sizes["RM_IHPSG13_1P_512x32_c2_bm_bist"]
     banks = sorted((x, y, orientation) for name, (master, x, y, orientation) in components.items() if re.search(r"u_prev\d\.u_macro$", name))
     check(len(banks) == 3 and all(orientation == "N" for *_, orientation in banks)
-          and all(height < y and y + sizes["RM_IHPSG13_1P_512x32_c2_bm_bist"][1] < height + band for _, y, _ in banks)
-          and banks[0][0] >= width - 40, "dab_sync: the three previous-symbol banks lie in a row in the band, east of the centre, pins down")
+          and all(height < y and y + bank_height < height + band for _, y, _ in banks),
+          "dab_sync: the three previous-symbol banks lie in the band, pins down")
+
+    # Keep the crossing column open
+    centre_clear = 200.0
+    crowding = [round(x, 2) for x, *_ in banks if x + bank_width > width - centre_clear and x < width + arm + centre_clear]
+    check(not crowding, f"dab_sync: no bank within {centre_clear} um of the arm, where the partition pin groups meet"
+          + (f" ({crowding} are)" if crowding else ""))
+    gaps = [round(right[0] - left[0] - bank_width, 2) for left, right in zip(banks, banks[1:])]
+    check(all(gap >= 40.0 for gap in gaps), f"dab_sync: channels of at least 40 um between the banks ({gaps})")
 
     def side(name):
         layer, x, y = pins[name]

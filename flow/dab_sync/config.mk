@@ -27,7 +27,14 @@ export METAL5_TRACK_OFFSET = 0.21
 
 # Floorplan
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_top.tcl
-export BANK_GAP = 5.28
+
+# Banks in the middle of the band height, one west of the centre and two
+# east of the partition pin groups with a channel between them
+export BANK_WIDTH = 416.64
+export BANK_WEST_X = 249.6
+export BANK_EAST_X = 1650.24
+export BANK_CHANNEL = 84.48
+
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_top.tcl

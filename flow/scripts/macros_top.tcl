@@ -2,8 +2,7 @@
 
 # The partitions take the corners, all designed as the north-west copy and
 # mirrored into place, so that every copy's pins face the centre of the
-# block. The three previous-symbol banks lie in a row in the band, east of
-# the combiner at the centre, pins down to the demodulator below them.
+# block.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set partition_width $::env(PARTITION_WIDTH)
@@ -32,22 +31,29 @@ foreach {name x y orientation} [list \
   lappend placed $inst
 }
 
-# Place the banks in a row centred in the band, the last one at the east
-# edge, with gaps that the row cut blocks. Each bank's lower edge lies on a
-# reserved track, so that its Metal5 straps fall between the reserved tracks,
-# which repeat every 1.68 um.
-set die_right [expr {double([[$block getDieArea] xMax]) / $units}]
+# Place the previous-symbol banks in the middle of the band height, pins
+# down. Two lie in the east band beyond the partition pin groups with a
+# channel between them, and one in the west band between the sample pins and
+# the pin groups, so that the column beside the arm stays open for wires
+# that cross the band. Each bank's lower edge lies on a reserved track, so
+# that its Metal5 straps fall between the reserved tracks, which repeat
+# every 1.68 um.
 set first_track [expr {$::env(METAL5_TRACK_OFFSET) + $::env(RESERVED_TRACK_OFFSET) * 0.42}]
-set bank_x $die_right
-foreach name {u_prev2 u_prev1 u_prev0} {
+set east_second [expr {$::env(BANK_EAST_X) + $::env(BANK_WIDTH) + $::env(BANK_CHANNEL)}]
+foreach {name bank_x} [list \
+    u_prev0 $::env(BANK_WEST_X) \
+    u_prev1 $::env(BANK_EAST_X) \
+    u_prev2 $east_second] {
   set inst [find_instance $block "*${name}?u_macro"]
   set bank_width [expr {[[$inst getMaster] getWidth] / double($units)}]
   set bank_height [expr {[[$inst getMaster] getHeight] / double($units)}]
-  set bank_x [expr {$bank_x - $bank_width}]
+  if {abs($bank_width - $::env(BANK_WIDTH)) > 0.001} {
+    error "bank $name is $bank_width um wide, BANK_WIDTH is $::env(BANK_WIDTH)"
+  }
   set centred [expr {$partition_height + ($::env(BAND_HEIGHT) - $bank_height) / 2}]
   set bank_y [expr {$first_track + 1.68 * round(($centred - $first_track) / 1.68)}]
+  set bank_x [expr {0.48 * round($bank_x / 0.48)}]
   place_macro -macro_name [$inst getName] -location [list $bank_x $bank_y] -orientation R0 -exact
-  set bank_x [expr {$bank_x - $::env(BANK_GAP)}]
   lappend placed $inst
 }
 
