@@ -247,9 +247,10 @@ Found in layout
        nets of the top have pins on both sides, and global route of the top
        overflows by 13,258 tracks, 5,467 of them over the banks.
      - serious
-     - None yet. The floorplan must give the crossing nets a way, for
-       example vertical channels between the banks, which need a wider
-       block, or a placement that keeps the logic of the two strips apart.
-       The change affects the plan's outline and gets the same review.
-     - global route of ``dab_sync`` (run r09)
-     - open
+     - One bank moves to the west band and two stay east of the pin
+       groups with an 84 um channel between them, so the band is free of
+       macros where the pin groups meet. This changes the first floorplan
+       and has not been reviewed again.
+     - global route and detailed route of ``dab_sync`` (runs r09, r11)
+     - fixed: overflow 13,258 to 2,496 on edges with free tracks, 0
+       routing violations

@@ -135,22 +135,33 @@ Instance        Corner Orientation Origin (est.)
 ``u_branch3``   SE     R180        (1350, 0)
 =============== ====== =========== ==============
 
-The band spans y = 1,050 to 1,420 and the vertical arm x = 1,230 to 1,350.
-The combiner sits at the centre, where the four partition pin groups meet.
-The three 512x32 banks of the previous-symbol memory lie in one row east of
-the combiner, with their pins down (R0) facing the demodulator in the strip
-below them.
+The band spans y = 1,141.56 to 1,512.00 and the vertical arm x = 1,266.24
+to 1,386.24 (measured outline). The combiner sits at the centre, where the
+four partition pin groups meet.
 
-The row is tight. The east half of the band is 2,580 / 2 = 1,290 um long, and
-three banks take 3 x 416.64 = 1,249.92 um of it, which leaves 40.08 um. With
-5 um blocked gaps between the banks and the last bank at the east edge, the
-banks start at x = 1,320.08, 1,741.72 and 2,163.36 (est.), and the combiner
-has the 90 um from the arm's west edge to the first bank. The row is centred
-in the band height at y = 1,139.33, which leaves two strips of
-(370 - 191.34) / 2 = 89.33 um. The north strip carries the bus of
-``u_branch1`` and the south strip that of ``u_branch3`` west to the combiner,
-because the banks lie across both pin groups. The output stage sits at the
-east end of the strips.
+A single row of the three previous-symbol banks east of the combiner does
+not route: the banks obstruct Metal1 to Metal4, Metal5 runs across, and
+about 350 nets of the top need to cross the band from north to south (design
+review DR-15, run r09). The banks therefore lie at the band's middle height
+with their pins down (R0), one in the west band and two in the east band
+beyond the pin groups of ``u_branch1`` and ``u_branch3``:
+
+=============== ==================== =====================================
+Bank            x (um)               Reason
+=============== ==================== =====================================
+``u_prev0``     249.60 to 666.24     west band, clear of the sample pins
+                                     and of the west pin groups
+``u_prev1``     1,650.24 to 2,066.88 east of the pin groups at about
+                                     1,410 to 1,584
+``u_prev2``     2,151.36 to 2,568.00 an 84.48 um channel from ``u_prev1``
+                                     and 84.48 um from the east edge
+=============== ==================== =====================================
+
+The band from x = 666 to 1,650 holds no macro, so wires cross it freely where
+the pin groups meet, and both channels in the east band hold logic. Each
+bank's lower edge lies on a reserved Metal5 track at y = 1,231.65. The
+wires from ``u_prev0`` to the demodulator are the longest of the three banks,
+and the top still met setup by 0.60 ns after extraction (run r11).
 
 Every part of the cross holds logic, so the block has no plain channel. A
 plain channel that a later floorplan needs must be at most 40 um wide.
