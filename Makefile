@@ -61,6 +61,17 @@ doc/images/%.png: $(BUILD)/%/checked.done flow/scripts/picture.tcl FORCE
 	  openroad -gui -exit flow/scripts/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 	test -s $@
 
+# Every level to GDS, the whole sign-off of each level and the project's own
+# checks; every part runs, and the target fails if any part fails
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-dab_branch views-dab_branch gds-dab_sync
+	status=0; \
+	$(SIGNOFF) run signoff/dab_branch.toml --out $(BUILD)/signoff/dab_branch || status=1; \
+	$(SIGNOFF) run signoff/dab_sync.toml --out $(BUILD)/signoff/dab_sync || status=1; \
+	$(MAKE) checks check-floorplan || status=1; \
+	exit $$status
+
 # Cell counts of both transform-engine sizes
 .PHONY: cell-counts
 cell-counts:
