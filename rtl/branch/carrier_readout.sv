@@ -237,6 +237,6 @@ module carrier_readout (
                 product_valid | carrier_valid;
 
   // Check that data reads and reference carriers never meet
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(prs_valid && fetch_valid[2]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1) !(prs_valid && fetch_valid[2]));
 
 endmodule

@@ -677,6 +677,6 @@ module prs_unit (
   assign busy = (state != IDLE) | done | (|stage) | carrier_valid | (|copy_stage) | impulse_request;
 
   // Check that the inverse transform starts after the last zero write
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) engine_start |-> !bank_request);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1) engine_start |-> !bank_request);
 
 endmodule

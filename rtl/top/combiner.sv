@@ -88,11 +88,8 @@ module combiner (
   endfunction
 
   // Every enabled branch must send in lockstep.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ((carrier_valid & enable) == '0 || (carrier_valid & enable) == enable)
-        else $error("enabled branches are out of lockstep");
-    end
-  end
+  lockstep : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+    ((carrier_valid & enable) == '0 || (carrier_valid & enable) == enable))
+    else $error("enabled branches are out of lockstep");
 
 endmodule

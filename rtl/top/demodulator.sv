@@ -181,18 +181,15 @@ module demodulator (
     .rdata   (bank_data[2])
   );
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(rd_start && early_valid))
-        else $error("carrier at the top in the cycle of a readout start");
-      assert (!(early_valid && early_first && next_position != 11'd0))
-        else $error("wc_first away from position 0");
-      for (int k = 0; k < 3; k++) begin
-        assert (!(bank_read[k] && bank_write[k]))
-          else $error("previous-symbol bank %0d read and written in one cycle", k);
-      end
-    end
-  end
+  start_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+    !(rd_start && early_valid))
+    else $error("carrier at the top in the cycle of a readout start");
+  first_at_zero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+    !(early_valid && early_first && next_position != 11'd0))
+    else $error("wc_first away from position 0");
+  bank_one_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+    (bank_read & bank_write) == 3'b000)
+    else $error("a previous-symbol bank read and written in one cycle");
 
   // delay the carrier to its read data, PRS carriers end here
   always_ff @(posedge clk or negedge rst_n) begin

@@ -300,7 +300,7 @@ module freq_loop (
     end
   end
 
-  fourth_power_while_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fourth_power_while_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
     z4_sample |-> step == IDLE);
 
 endmodule

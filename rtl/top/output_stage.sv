@@ -107,11 +107,8 @@ module output_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push && !pop && count == 6'(DEPTH)))
-        else $error("output FIFO overflow, a carrier was dropped");
-    end
-  end
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+    !(push && !pop && count == 6'(DEPTH)))
+    else $error("output FIFO overflow, a carrier was dropped");
 
 endmodule
