@@ -64,7 +64,13 @@ modes = ["func"]
 reason = "reset pins, asserted and released through a two-flop synchronizer of their own clock"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_branch*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched by the layout flow"
+reason = "scan flops are swapped in and the chains stitched by the layout flow, which also feeds each partition's scan inputs from the top's chain segments; with scan_en low nothing reads them"
+
+# registers are 32-bit words, and no register holds a bit above 23
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "address bits 1:0 select bytes of a 32-bit register and are ignored, and no register has a writable bit in 31:24, as the interface specification's register map states"

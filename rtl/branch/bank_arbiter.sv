@@ -121,14 +121,16 @@ module bank_arbiter (
     end
   end
 
+  // Check only from 100 ns on. From a random power-up state a domain runs
+  // for up to two edges before its synchronized reset asserts.
   // Check one owner a bank in every cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
     !((engine_busy || engine_cs != 2'b00) && (prs_request || readout_request || writer_request)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
     $onehot0({prs_hit[0], readout_hit[0], writer_hit[0]}) && $onehot0({prs_hit[1], readout_hit[1], writer_hit[1]}));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
     !(weight_write && weight_read));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
     !(impulse_request && history_read));
 
 endmodule

@@ -236,7 +236,9 @@ module carrier_readout (
   assign busy = active | finished | bank_request | (|fetch_valid) | operand_valid |
                 product_valid | carrier_valid;
 
+  // Check only from 100 ns on. From a random power-up state a domain runs
+  // for up to two edges before its synchronized reset asserts.
   // Check that data reads and reference carriers never meet
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1) !(prs_valid && fetch_valid[2]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100) !(prs_valid && fetch_valid[2]));
 
 endmodule

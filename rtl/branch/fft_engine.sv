@@ -656,19 +656,21 @@ module fft_engine #(
     end
   end
 
-  bank_single_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+  // Check only from 100 ns on. From a random power-up state a domain runs
+  // for up to two edges before its synchronized reset asserts.
+  bank_single_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
     !(read_request[0] && write_request[0]) && !(read_request[1] && write_request[1]));
 
-  one_write_address: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+  one_write_address: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
     write_request != 2'b11 && (write_request == 2'b00 || write_request[1] == write_count[0]));
 
-  reads_alternate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+  reads_alternate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
     read_active && read_count != 10'd0 |-> (cycle_phase ^ bank0_phase) == read_count[0]);
 
-  writes_odd_after_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+  writes_odd_after_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
     write_request != 2'b00 |-> (cycle_phase ^ bank0_phase) != write_request[1]);
 
-  stage_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+  stage_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
     read_active |-> writes_done >= {1'b0, pass, 10'd0});
 
 endmodule

@@ -235,8 +235,10 @@ module freq_rotator (
     end
   end
 
+  // Check only from 100 ns on. From a random power-up state a domain runs
+  // for up to two edges before its synchronized reset asserts.
   // A 12-bit sample turned by a 16-bit twiddle must fit 16 bits after rounding
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
     step[8] |-> (round_re[28] == round_re[27]) && (round_im[28] == round_im[27]));
 
 endmodule

@@ -676,7 +676,9 @@ module prs_unit (
 
   assign busy = (state != IDLE) | done | (|stage) | carrier_valid | (|copy_stage) | impulse_request;
 
+  // Check only from 100 ns on. From a random power-up state a domain runs
+  // for up to two edges before its synchronized reset asserts.
   // Check that the inverse transform starts after the last zero write
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1) engine_start |-> !bank_request);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100) engine_start |-> !bank_request);
 
 endmodule

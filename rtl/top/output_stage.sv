@@ -107,7 +107,9 @@ module output_stage (
     end
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
+  // Check only from 100 ns on. From a random power-up state a domain runs
+  // for up to two edges before its synchronized reset asserts.
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
     !(push && !pop && count == 6'(DEPTH)))
     else $error("output FIFO overflow, a carrier was dropped");
 
