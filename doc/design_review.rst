@@ -81,7 +81,7 @@ First review
      - Vertical TopMetal1 straps tied to every rail by via stacks. Metal5
        straps only over the SRAMs, crossing their Metal4 supply pins.
      - signoff ``grid`` and ``ir`` runs of ``dab_branch``
-     - not run yet
+     - passes: grid and ir of dab_branch (run r12)
    * - DR-7
      - With the rails on the Metal5 track grid, only one rail in four can take
        a TopVia1 landing beside the reserved tracks, always of the same net,
@@ -90,7 +90,8 @@ First review
      - Rows offset by half a track, so two rails in four (one of each net)
        take stacks. Short Metal2 jumpers join the rails between them.
      - signoff ``grid`` run of ``dab_sync``, reserved-track check
-     - reserved-track check passes on the placed top; grid not run
+     - passes: grid of dab_sync (run r12) and the reserved-track check on
+       the routed top (run r11)
    * - DR-8
      - Counted from the clock pin, the 4.3 ns output delay fails the ``sb_``
        outputs at a clock latency above about 3.3 ns.
@@ -99,7 +100,8 @@ First review
        the block's registers. The 5.1 ns cap is split as 2.2 ns in the
        partition and 2.9 ns above it.
      - signoff ``timing`` run of ``dab_sync``, insertion-delay check
-     - partition 1.49 to 1.67 ns; top not run
+     - passes: timing of dab_sync (run r12); insertion about 2.45 ns
+       (runs r08, r11)
    * - DR-9
      - At ``BFLY_COUNT = 2`` two words one address bit apart pair only stage
        0 with another stage, so the transform takes about 10,300 cycles, not
@@ -134,7 +136,7 @@ First review
      - ``rst_n`` comes straight from the top's synchronizer output, which
        ``scan_mode`` holds inactive.
      - scan shift simulation through every chain
-     - passes on both placed levels
+     - passes on both routed levels
    * - DR-13
      - One lost ``smp2_valid`` puts branch 2 one sample late for the rest of
        the frame, turning its carriers by up to 135 degrees.
@@ -215,7 +217,8 @@ Second review
        is timed as well as release. See the design specification, section
        Resets.
      - signoff recovery and removal timing
-     - met at placement (ideal clocks); not signed off
+     - passes: sign-off slack, recovery and removal included, at both
+       levels (run r12)
    * - 6
      - The clock tree has no target for the insertion delay that the tuner
        front end and the audio decoder use, so the block cannot be shown to
