@@ -45,6 +45,10 @@ configuration does not name yet.
 Top
 ---
 
+The top's whole run had not finished its DRC and mutant steps when it was
+stopped, so it gave no verdict; the lines below are the checks it had
+reported. The mutant score of the top, 24 of 30, comes from a run of ``make ci``.
+
 .. code-block:: text
 
    PASS  slack        42 of 42 items passed
