@@ -72,7 +72,9 @@ Causes and fixes
 - gatesim, both levels: the RTL assertions fired in the first two edges from
   a random or all-ones start, before the synchronized reset asserts. A guard
   on the simulator's past values did not hold, because gate-level runs fill
-  those registers too. The assertions now start at 100 ns (commit c70ce62). A rerun of the top's gate-level check alone passed 12 of 12.
+  those registers too. The assertions now start at 100 ns (commit c70ce62). A rerun of the top's gate-level check alone passed 12 of 12. The
+  partition's rerun had passed 31 of its runs, with none failed, when it
+  was stopped, and gave no verdict.
 - structure: the partition's unused ``scan_mode`` port and the top's unused
   AXI address bits 1:0 and data bits 31:24 are listed as allowed unread
   inputs with their reasons. A rerun of the top's structure check passed.
