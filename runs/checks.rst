@@ -162,9 +162,39 @@ Channel between the east banks   ``tests/faults/plain_channel.py`` on a copy of 
 emptied                          placed top DEF                                       x = 2066.88 um
 ================================ ==================================================== ==========================================
 
+Flat timing in both modes at every corner
+-----------------------------------------
+
+``make check-flat-timing`` now times the top flat in ``func`` and ``shift``
+at the slow, typical and fast corners, one timer session each, and judges
+setup and hold in all six. It read the sign-off runs of run r13 (the
+partition netlist and parasitics of ``dab_branch``, the top's of
+``dab_sync``) at commit f814245 with the check of the next commit.
+
+====== ========== ========= ======== ======================================= ==================
+Mode   Corner     Setup ns  Hold ns  Worst hold path                         Insertion ns
+====== ========== ========= ======== ======================================= ==================
+func   slow       +0.447    +0.193   ``address_2[5]`` to ``u_prev2``         2.373 to 2.685,
+                                                                             limit 5.1
+func   typical    +1.827    +0.087   ``address_2[5]`` to ``u_prev2``         reported only
+func   fast       +2.556    +0.044   ``address_2[5]`` to ``u_prev2``         reported only
+shift  slow       +0.694    +0.016   ``s_axi_wstrb[0]`` to its register      2.650 to 3.033
+shift  typical    +1.857    +0.049   ``s_axi_wstrb[0]`` to its register      1.737 to 1.938
+shift  fast       +2.532    +0.027   ``s_axi_araddr[6]`` to its register     1.201 to 1.332
+====== ========== ========= ======== ======================================= ==================
+
+Insertion in ``func`` is that of ``clk_core`` (``clk_axi`` lies inside its
+range), in ``shift`` that of ``scan_clk``; only the functional clocks at the
+slow corner are held to a limit.
+
+All six pass with no violating endpoint. In ``shift`` the worst setup is the
+reset pins' 4 ns limit to the synchronizers' first stage, and the worst hold
+sits on functional inputs that the shift constraints time against the scan
+clock with no input delay. The planted fault of the flat check (delay cells
+ahead of a partition output) still fails it.
+
 Not run yet
 -----------
 
-- Flat timing in the shift mode and at the typical corner.
 - Insertion delay of each level alone with extracted parasitics; the flat
   timing check measures it across the hierarchy instead.

@@ -1,6 +1,8 @@
 # Flat timing of the top with its partitions
 
+set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
+set setting "$mode, $corner"
 set out_dir $::env(CHECK_OUT)
 set instances $::env(CHECK_INSTANCES)
 set regions [concat top $instances]
@@ -8,9 +10,9 @@ set failures {}
 set started [clock seconds]
 
 proc stop {words} {
-  global corner
+  global setting
   puts "FAIL  $words"
-  puts "FLAT TIMING FAIL: $words ($corner)"
+  puts "FLAT TIMING FAIL: $words ($setting)"
   exit 1
 }
 
@@ -70,7 +72,7 @@ proc unannotated {} {
   return $count
 }
 
-puts "Flat timing of dab_sync with [join $instances {, }] at $corner"
+puts "Flat timing of dab_sync with [join $instances {, }] in $mode at $corner"
 
 # Read the libraries and both netlists
 foreach library $::env(CHECK_LIBERTY) {
@@ -159,9 +161,9 @@ foreach name $regions {
     "$name parasitics on [format %.2f $share]% of $total drivers ($bare_drivers without), at least $least_share%"
 }
 
-# Apply the functional constraints after the clock tree. With
-# clock_tree_built set, the port budgets count from the mean clock arrival
-# over every register of the block, the partitions' included.
+# Apply the mode's constraints after the clock tree. With clock_tree_built
+# set, the port budgets count from the mean clock arrival over every register
+# of the block, the partitions' included.
 set sdc $::env(CHECK_SDC)
 readable $sdc "constraints"
 set clock_tree_built 1
@@ -220,10 +222,10 @@ foreach line $path_lines {
   puts "      $line"
 }
 
-# Judge the side that this corner closes
+# Judge the sides asked for
 set judged $::env(CHECK_JUDGE)
 if {[llength $judged] == 0 || [llength [lmap check $judged {expr {$check in {setup hold} ? [continue] : $check}}]]} {
-  stop "nothing to judge at this corner: '$judged', not setup or hold"
+  stop "nothing to judge: '$judged', not setup or hold"
 }
 foreach {side check} {max setup min hold} {
   set words "worst $check slack [ns [dict get $worst $side]] ns, [dict get $violations $side] violating endpoints"
@@ -312,16 +314,16 @@ foreach clock $clocks {
   }
 }
 
-# Write the corner's report
+# Write the report of this mode and corner
 set elapsed [expr {[clock seconds] - $started}]
 set verdict_line "FLAT TIMING PASS"
 if {[llength $failures] == 1} {
-  set verdict_line "FLAT TIMING FAIL: [lindex $failures 0] ($corner)"
+  set verdict_line "FLAT TIMING FAIL: [lindex $failures 0] ($setting)"
 } elseif {[llength $failures] > 1} {
-  set verdict_line "FLAT TIMING FAIL: [lindex $failures 0], and [expr {[llength $failures] - 1}] more checks ($corner)"
+  set verdict_line "FLAT TIMING FAIL: [lindex $failures 0], and [expr {[llength $failures] - 1}] more checks ($setting)"
 }
 set report [open $out_dir/flat_timing.rpt w]
-puts $report "Flat timing of dab_sync at $corner"
+puts $report "Flat timing of dab_sync in $mode at $corner"
 puts $report ""
 foreach {label value} [list "Top netlist" $top_netlist \
     "Partition netlist" "$branch_netlist ([join $instances {, }])" "Top parasitics" $top_spef \
@@ -339,7 +341,7 @@ foreach {side check} {max setup min hold} {
 puts $report ""
 puts $report [join $path_lines \n]
 puts $report ""
-puts $report "Clock insertion, latest arrival at each clock pin[expr {$limit ne "" ? ", limit $limit ns" : ", not judged at this corner"}]"
+puts $report "Clock insertion, latest arrival at each clock pin[expr {$limit ne "" ? ", limit $limit ns" : ", not judged here"}]"
 puts $report [join $insertion_lines \n]
 puts $report ""
 foreach name $regions {
