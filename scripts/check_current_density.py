@@ -10,6 +10,8 @@ import sys
 import time
 from pathlib import Path
 
+from layout_text import Unreadable, layer_rects, section
+
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BUCKET = 2.0
@@ -18,10 +20,6 @@ WORST_LISTED = 5
 # The solver merges nodes closer than half its node pitch, which is at most
 # 10 um, so the node of a via can lie a few microns off its cuts
 VIA_REACH = 10.0
-
-
-class Unreadable(Exception):
-    pass
 
 
 def report(good, words):
@@ -103,28 +101,7 @@ def read_library(paths):
     return vias, macros
 
 
-def layer_rects(body):
-    rects = collections.defaultdict(list)
-    layer = None
-    for line in body.splitlines():
-        words = line.replace(";", " ").split()
-        if words[:1] == ["LAYER"]:
-            layer = words[1]
-        elif words[:1] == ["RECT"] and layer:
-            values = [float(value) for value in words[1:] if value != "MASK"][-4:]
-            x1, y1, x2, y2 = values
-            rects[layer].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
-    return rects
-
-
 # Read the DEF vias, components, pins and special nets
-def section(text, name):
-    start = re.search(rf"^{name} \d+ ;", text, re.M)
-    if not start:
-        return None
-    return text[start.end():text.index(f"END {name}", start.end())]
-
-
 def entries(body):
     return re.findall(r"^\s*- (\S+)(.*?);\s*$", body or "", re.S | re.M)
 

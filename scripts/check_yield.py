@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+from layout_text import Unreadable, layer_rects, section
+
 SITE_WIDTH = 0.48
 PADDED_PINS = 5
 CLOCK_LAYERS = ("Metal4", "Metal5")
@@ -18,10 +20,6 @@ EPSILON = 0.0005
 CLOCK_CELLS = ("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate", "sg13g2_mux2", "sg13g2_slgcp")
 CLOCK_INPUTS = ("A", "A0", "A1", "CLK")
 PARTITION = "dab_branch"
-
-
-class Unreadable(Exception):
-    pass
 
 
 def report(good, words):
@@ -55,27 +53,7 @@ def read_lef(paths):
     return macros, vias, widths
 
 
-def layer_rects(body):
-    rects = collections.defaultdict(list)
-    layer = None
-    for line in body.splitlines():
-        words = line.split()
-        if words[:1] == ["LAYER"]:
-            layer = words[1]
-        elif words[:1] == ["RECT"] and layer:
-            values = [float(value) for value in words[1:5] if value != ";"]
-            rects[layer].append(tuple(values))
-    return rects
-
-
-# DEF: sections and routing
-def section(text, name):
-    start = re.search(rf"^{name} \d+ ;", text, re.M)
-    if not start:
-        return None
-    return text[start.end():text.index(f"END {name}", start.end())]
-
-
+# DEF: routing
 def read_def(path):
     text = Path(path).read_text()
     design = {"units": float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
