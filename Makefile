@@ -4,6 +4,7 @@ include tools/flow.mk
 include mk/checks.mk
 include mk/flat_timing.mk
 include mk/current_density.mk
+include mk/antenna.mk
 
 # Both levels through placement
 .PHONY: all

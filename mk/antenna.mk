@@ -1,0 +1,42 @@
+# Antenna check with diodes counted per layer
+#
+# Included by the root Makefile after mk/checks.mk. Runs a stricter copy of
+# the kit's antenna deck, written at run time, on the top's GDS, which holds
+# the four partitions too. It takes about half an hour.
+
+ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_GDS = $(call LEVEL_RESULTS,dab_sync)/6_final.gds
+KLAYOUT ?= klayout
+
+# Arguments: GDS, top cell, output folder
+define antenna_command
+python3 -u scripts/check_antenna.py --gds $(1) --top $(2) --kit-deck $(ANTENNA_KIT_DECK) \
+	  --klayout $(KLAYOUT) --out $(3)
+endef
+
+.PHONY: check-antenna check-antenna-fault
+check-antenna:
+	@mkdir -p $(CHECKS)/antenna
+	$(call antenna_command,$(ANTENNA_GDS),dab_sync,$(CHECKS)/antenna) 2>&1 | tee $(CHECKS)/antenna/antenna.rpt
+	grep -qx "ANTENNA PASS" $(CHECKS)/antenna/antenna.rpt
+
+# One inverter of the kit with a 20 x 20 um Metal2 plate on its input, once
+# with no diode and once with a diode that joins it only through Metal3,
+# which the kit's own deck takes as protected: both of its gates must break
+# the Metal2 ratio each time
+ANTENNA_FAULTS = plate late_diode
+ANTENNA_FAULT_ARGS_plate =
+ANTENNA_FAULT_ARGS_late_diode = --diode-at-metal3
+
+check-antenna-fault: $(addprefix check-antenna-fault-,$(ANTENNA_FAULTS))
+	@echo "The antenna check failed on both plates, as it must"
+
+.PHONY: $(addprefix check-antenna-fault-,$(ANTENNA_FAULTS))
+$(addprefix check-antenna-fault-,$(ANTENNA_FAULTS)): check-antenna-fault-%:
+	@mkdir -p $(CHECKS)/antenna_fault/$*
+	$(PYTHON_EXE) tests/faults/antenna_plate.py $(ANTENNA_FAULT_ARGS_$*) --out $(CHECKS)/antenna_fault/$*/fault.gds
+	! $(call antenna_command,$(CHECKS)/antenna_fault/$*/fault.gds,antenna_fault,$(CHECKS)/antenna_fault/$*) \
+	  > $(CHECKS)/antenna_fault/$*/antenna.rpt 2>&1 || (cat $(CHECKS)/antenna_fault/$*/antenna.rpt; exit 1)
+	grep -E "^(FAIL|ANTENNA)" $(CHECKS)/antenna_fault/$*/antenna.rpt
+	grep -q "^FAIL  Ant.b_Metal2: 2 gates over the rule" $(CHECKS)/antenna_fault/$*/antenna.rpt
+	grep -qx "ANTENNA FAIL: antenna_fault, 2 gates over the deck's ratios" $(CHECKS)/antenna_fault/$*/antenna.rpt
