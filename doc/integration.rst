@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``dab_sync`` is a hard block of about 2,580 x 2,470 um (first estimate, fixed
-at RTL freeze) that turns four DAB antenna branches into one soft-bit stream
+``dab_sync`` is a hard block of 2,652.48 x 2,653.56 um (the outline frozen
+with the RTL; floorplan plan, section Measured outline) that turns four DAB antenna branches into one soft-bit stream
 for the channel decoder. It holds four copies of the partition ``dab_branch``
 and 19 SRAM macros. This page gives what you need to place it in the chip,
 clock it, feed it and connect its ports. The ports themselves are specified in
@@ -28,7 +28,7 @@ South clocks, resets, ``s_axi_*``, ``scan_en``,     west to east, clock pins on
       ``scan_mode``, ``scan_in``, ``scan_out``      Metal4
 ===== ============================================= ===============================
 
-The exact positions will be in the block's LEF view.
+The exact positions are in the block's LEF view (see Hand-off views).
 
 Clocks
 ------
@@ -45,15 +45,20 @@ The chip clocks the tuner front end and the audio decoder at a fixed
 insertion delay, and this block must match them. The figure the chip needs is
 not known yet, so the block's tree is built for the lowest insertion delay
 within its limit of 5.1 ns at the slow corner, and you take the delay from the
-table below to balance the chip's tree. The project's insertion-delay check
-measures it at each corner, and it has not run yet.
+table below to balance the chip's tree. The flat timing check measured it on
+the routed block of run r13, from each clock pin to every flop and SRAM clock
+pin, the partitions' included, with extracted parasitics:
 
-============================== =============== ===============
-Insertion delay, pin to flops  ``clk_core``    ``clk_axi``
-============================== =============== ===============
-Slow corner (1.08 V, 125 C)    not measured    not measured
-Fast corner (1.32 V)           not measured    not measured
-============================== =============== ===============
+============================== ================ ================
+Insertion delay, pin to flops  ``clk_core``     ``clk_axi``
+============================== ================ ================
+Slow corner (1.08 V, 125 C)    2.373 to 2.685   2.420 to 2.436
+                               ns               ns
+Typical corner (1.20 V, 25 C)  1.506 to 1.706   1.524 to 1.541
+                               ns               ns
+Fast corner (1.32 V, -40 C)    1.009 to 1.140   1.045 to 1.064
+                               ns               ns
+============================== ================ ================
 
 Port timing
 -----------
