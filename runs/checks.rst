@@ -193,6 +193,37 @@ sits on functional inputs that the shift constraints time against the scan
 clock with no input delay. The planted fault of the flat check (delay cells
 ahead of a partition output) still fails it.
 
+Antennas with diodes counted per layer
+--------------------------------------
+
+The kit's antenna deck takes a net as protected when a diode joins it at any
+metal, so wires below the layer where the diode joins pass although they are
+etched before it. ``make check-antenna`` writes a stricter copy of the deck
+at run time (no net protected as a whole; a layer's cumulative ratio is zero
+only where a diode of more than 0.16 um² joins the net at that layer) and
+runs it on the top's GDS of run r13, which holds the four partitions
+(SHA-256 5288594..., the file that sign-off read in run r13). Commit b877562.
+
+======================== ============ =============================================
+Check                    Result       Figures
+======================== ============ =============================================
+Antennas, ``dab_sync``   PASS         31 rules, no gate over a ratio, 2,144 s
+with its partitions
+======================== ============ =============================================
+
+Faults (``make check-antenna-fault``), each a single ``sg13g2_inv_1`` of the
+kit with a 20 x 20 um Metal2 plate on its input:
+
+============================== ============================================== ================================
+Fault                          Made by                                        Seen
+============================== ============================================== ================================
+No diode                       ``tests/faults/antenna_plate.py``              both gates over Ant.b from
+                                                                              Metal2 up, ratio 1,654.7
+A diode 30 um away, joined     ``tests/faults/antenna_plate.py                the same; the kit's own deck
+only through Metal3            --diode-at-metal3``                            run once on this file, reports
+                                                                              nothing
+============================== ============================================== ================================
+
 Not run yet
 -----------
 
