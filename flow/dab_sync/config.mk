@@ -48,8 +48,11 @@ export RESERVED_TRACK_OFFSET = 0
 # the macro edges all the same.
 export MACRO_PLACE_HALO = 0 0
 
-# Placement
+# Placement. The registers at the sample, soft-bit and AXI pins move next
+# to their pins after global placement, four lanes deep.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/stitch_top.tcl
+export PORT_REGISTER_LANES = 4
+export PORT_REGISTER_SKIP = clk_* rst_* scan_*
 export SCAN_CHAINS = 8
 export SCAN_PARTITION_CHAINS = 2
 
