@@ -6,7 +6,8 @@
 # through the flow's port buffers, next to its pin before legalization: in
 # lanes along the pin's edge, the lanes stacked inward behind a column for
 # the port buffers, so that the detailed placer only has to close the gaps.
-# Ports that match PORT_REGISTER_SKIP keep their registers where they are.
+# Ports that match PORT_REGISTER_SKIP, and inputs that match
+# PORT_REGISTER_SKIP_INPUTS, keep their buffers and registers where they are.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -75,7 +76,11 @@ foreach bterm [$block getBTerms] {
   }
   set name [$bterm getName]
   set skip 0
-  foreach pattern $::env(PORT_REGISTER_SKIP) {
+  set patterns $::env(PORT_REGISTER_SKIP)
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend patterns {*}$::env(PORT_REGISTER_SKIP_INPUTS)
+  }
+  foreach pattern $patterns {
     if {[string match $pattern $name]} {
       set skip 1
     }
