@@ -48,17 +48,8 @@ export RESERVED_TRACK_OFFSET = 0
 # the macro edges all the same.
 export MACRO_PLACE_HALO = 0 0
 
-# Placement. The registers at the sample, soft-bit and AXI pins and the
-# port buffers move next to their pins after global placement, four lanes
-# deep. The AXI inputs' buffers stay where global placement puts them: at
-# their pins the paths from the AXI inputs missed hold in shift by up to
-# 0.075 ns (run r14), because the shift constraints count input delays from
-# the scan clock's mean arrival, the AXI registers take the scan clock after
-# it, and the flow repairs hold in the functional mode only.
+# Placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/stitch_top.tcl
-export PORT_REGISTER_LANES = 4
-export PORT_REGISTER_SKIP = clk_* rst_* scan_*
-export PORT_REGISTER_SKIP_INPUTS = s_axi_*
 export SCAN_CHAINS = 8
 export SCAN_PARTITION_CHAINS = 2
 

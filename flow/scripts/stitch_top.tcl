@@ -1,9 +1,7 @@
-# Top placement additions: the port registers moved to their pins, scan
-# stitching, then the buffers of the inputs that the flow's port buffering
-# skips because the functional constraints hold them constant (the scan
-# clock), so that each port meets one buffer
+# Top placement additions: scan stitching, then the buffers of the inputs
+# that the flow's port buffering skips because the functional constraints
+# hold them constant (the scan clock), so that each port meets one buffer
 
-source $::env(FLOW_SCRIPTS)/port_registers_top.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 
 set block [ord::get_db_block]
