@@ -287,7 +287,9 @@ drop, the bank mapping of DR-10 and the north-south crossings of the band.
        0.030 pF against the 0.034 pF end of the SRAM's table.
      - moderate
      - None in this layout. The read path keeps +0.81 ns and no limit is
-       broken. A placement rule for these registers is listed as open.
+       broken. The three banks' read data meet in one select and multiply
+       stage, so no register belongs to one bank; a register at each bank's
+       pins is an RTL change, not made after freeze while the path holds.
      - sign-off slack and electrical of ``dab_sync``
      - open
    * - B-2
@@ -296,7 +298,11 @@ drop, the bank mapping of DR-10 and the north-south crossings of the band.
        pins, and 15 of 100 lie more than 100 um from the west edge.
      - minor
      - None in this layout. The port budgets hold with more than 0.85 ns.
-     - sign-off port budgets of ``dab_sync``
+       Run r14 moved the registers to their pins (all AXI ones within
+       67 um) and then failed hold in ``shift``, since the flow repairs hold
+       in the functional mode only; the layout of run r13 stays until the
+       flow also repairs the shift mode.
+     - sign-off port budgets of ``dab_sync``; run r14
      - open
    * - B-3
      - The floorplan check required at least 40 um between banks but never

@@ -34,3 +34,12 @@ r13,dab_sync,3_place,0.000,0.000,0.080,not routed,not routed,435864,0.428,r13_se
 r13,dab_sync,4_cts,0.000,0.000,0.089,not routed,not routed,446591,0.439,r13_second_signoff.rst
 r13,dab_sync,5_1_grt,0.000,0.000,0.059,0,not routed,449015,0.441,r13_second_signoff.rst
 r13,dab_sync,6_final,0.000,0.000,0.055,0,0,449015,0.441,r13_second_signoff.rst
+r14a,dab_sync,3_place,0.000,0.000,0.087,not routed,not routed,435030,0.428,r14_port_registers.rst
+r14a,dab_sync,4_cts,0.000,0.000,0.089,not routed,not routed,445357,0.438,r14_port_registers.rst
+r14a,dab_sync,5_1_grt,0.000,0.000,0.076,0,not routed,448812,0.441,r14_port_registers.rst
+r14a,dab_sync,6_final,0.000,0.000,0.098,0,0,448812,0.441,r14_port_registers.rst
+r14b,dab_sync,3_place,0.000,0.000,0.089,not routed,not routed,435670,0.428,r14_port_registers.rst
+r14b,dab_sync,4_cts,0.000,0.000,0.101,not routed,not routed,446437,0.439,r14_port_registers.rst
+r14b,dab_sync,5_1_grt,0.000,0.000,0.100,0,not routed,449897,0.442,r14_port_registers.rst
+r14b,dab_sync,6_final,0.000,0.000,0.058,0,0,449897,0.442,r14_port_registers.rst
+r14c,dab_sync,6_final,0.000,0.000,0.069,0,0,449597,0.442,r14_port_registers.rst
