@@ -83,5 +83,21 @@ the shift paths their margin. Port registers at their pins need a flow
 constraint set that leaves ``scan_en`` and ``scan_mode`` free, or a second
 hold repair in ``shift``; that is not done, and B-2 stays open.
 
-The top's whole ``signoff run`` was run again on the database of run r13,
-since the stopped run had emptied its folder (below).
+Sign-off of the top of run r13, again
+-------------------------------------
+
+The stopped run had emptied the top's sign-off folder, so the whole
+``signoff run`` of the top was run again on the database of run r13 at
+commit 8b20a3b. It ended as before in SIGNOFF OPEN after 120 minutes
+(``drc`` alone 112), with 29 checks passed and the mutant score (24 of 30)
+open, and wrote the same 15 figures to ``runs/signoff.csv``, which did not
+change. The bench's six runs took 48 s in it, while a trial of the
+continuous integration ran beside it.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  mutants      1 of 2 items passed
+   SIGNOFF OPEN dab_sync (not signed off): 29 passed; open: mutants
