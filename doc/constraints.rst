@@ -183,5 +183,7 @@ Margin      Level          Worst hold         Lost to sign-off
 =========== ============== ================== ==================
 
 With 0.15 ns the top keeps about half the hold uncertainty in hand above the
-largest loss seen. A larger margin only adds hold buffers. The partition
-took 1,083 of them at 0.15 ns against 410 at 0.10 ns.
+largest loss seen. A larger margin costs more hold buffers. At 0.15 ns the
+partition takes 1,083 of them and the top 363, counted over the repairs
+after the tree and after global routing (run r19). No run counted the hold
+buffers at 0.10 ns.

@@ -81,8 +81,12 @@ First review
      - serious
      - Vertical TopMetal1 straps tied to every rail by via stacks. Metal5
        straps only over the SRAMs, crossing their Metal4 supply pins.
-     - signoff ``grid`` and ``ir`` runs of ``dab_branch``
-     - grid and ir of dab_branch pass (runs r12, r13)
+     - signoff ``grid`` and ``ir`` runs of ``dab_branch``, with the top's
+       ``ir`` run for the drop at the partitions' pins
+     - grid and ir of dab_branch pass (runs r12, r13, r19). Its ir figure
+       (0.097% on VDD, 0.027% on VSS) takes ideal supplies at the
+       partition's TopMetal1 pins. With the top's drop at each partition's
+       pins added, the worst partition reaches 0.099% and 0.028% (run r19)
    * - DR-7
      - With the rails on the Metal5 track grid, only one rail in four can take
        a TopVia1 landing beside the reserved tracks, always of the same net,

@@ -97,7 +97,18 @@ Feed points at sign-off            652 (VDD), 666 (VSS), at every crossing     r
 Static IR drop, top                0.050% (VDD), 0.071% (VSS), limit 1.0%      r19
 Static IR drop, partition          0.097% (VDD), 0.027% (VSS), limit 1.0%,     r19
                                    fed at its TopMetal1 pins
+Static IR drop, partition as the   at most 0.099% (VDD) and 0.028% (VSS),      r19
+top feeds it                       ``u_branch0`` the worst
 ================================== =========================================== ======
+
+The partition's own figure takes ideal supplies at its TopMetal1 pins. The
+figure of each partition as the top feeds it adds the top's drop at that
+partition's supply terminal (0.006 to 0.022 mV on VDD, 0.014 to 0.021 mV on
+VSS) to the partition's worst drop. The top's analysis joins all pin shapes
+of a partition at that one terminal, so the sum does not show how the top's
+drop varies from strap to strap. With the top's worst drop anywhere on each
+net in its place, the sum is still at most 0.147% (VDD) and 0.097% (VSS).
+No single analysis of both grids together was run.
 
 The block's limit of 2% static drop, shared as 1.0% in the partition and
 1.0% at the top, counts from the TopMetal2 crossings down to its cells. The

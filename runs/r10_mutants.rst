@@ -21,12 +21,17 @@ Each survivor was read at its line of the RTL. Two new runs followed:
 - ``scan_mode`` drives the AXI slave on ``scan_clk`` through both clock muxes
   with ``scan_en`` low, and caught the clock-mux mutant.
 
-============== ============ ============ ===========
-Level          All, before  All, after   Control
-============== ============ ============ ===========
-``dab_sync``   21 of 30     24 of 30     15 of 20
-``dab_branch`` 25 of 30     not rerun    passes
-============== ============ ============ ===========
+Before is the mutant run with the first testbench's four runs, and after is
+the one that added ``prs_freq`` and ``scan_mode``. The top's control score
+rose from 14 to 15 of 20, the figure that the bench of run r15 gives too.
+
+============== ============ ============ ============ ============
+Level          All, before  All, after   Control,     Control,
+                                         before       after
+============== ============ ============ ============ ============
+``dab_sync``   21 of 30     24 of 30     14 of 20     15 of 20
+``dab_branch`` 25 of 30     not rerun    passes       not rerun
+============== ============ ============ ============ ============
 
 The bench's six runs take about 38 s on a quiet machine, against the budget
 of 40 s. Of the top's six survivors, two change nothing at the pins (a CORDIC

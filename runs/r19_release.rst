@@ -188,6 +188,103 @@ The partition's final congestion report counts 26 tracks over the adjusted
 capacity, on edges that all have free tracks, and detailed routing of both
 levels ends with no violation.
 
+The partition's global-route log gives the overflow by layer:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 25 gcell edges exceed the adjusted capacity by 26 tracks; all have free tracks.
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   Metal2           78720         37050           47.07%             0 /  1 / 11
+   Metal3          143858         66353           46.12%             2 /  0 / 10
+   Metal4          189948         72088           37.95%             0 /  1 /  1
+   Metal5          298691         78954           26.43%             1 /  0 /  4
+
+Its congestion report places the 25 edges (7.2 um gcells, partition
+coordinates):
+
+=============================================== ===== ====== ====================
+Region                                          Edges Tracks Direction
+                                                      over
+=============================================== ===== ====== ====================
+South-east corner of ``u_weights``, at its pin  6     6      3 horizontal,
+edge (x = 778 to 821, y = 252 to 281 um)                     3 vertical
+East of the north-east corner of ``u_sym1``     8     9      1 horizontal (2
+(x = 785 to 850, y = 655 to 677 um)                          tracks), 7 vertical
+North of the pin edge of ``u_sym1`` (x = 626    4     4      horizontal
+to 634, y = 677 to 727 um)
+Logic east of the centre (x = 1,174 to 1,181,   4     4      3 horizontal,
+y = 454 to 490 um)                                           1 vertical
+Signal pins on the south edge (x = 1,102 to     3     3      2 horizontal,
+1,109, y = 0 to 22 um)                                       1 vertical
+=============================================== ===== ====== ====================
+
+Horizontal edges are routed on Metal3 and Metal5, vertical ones on Metal2
+and Metal4. Metal2 and Metal3 carry 21 of the 26 tracks. Their layer adjustments of 0.65 and 0.5
+leave 33% and 48% of their tracks to global routing, and each edge over
+capacity still has free tracks of the real grid, one edge short by two and
+the rest by one. The repairs after global routing rerouted some nets, and
+the last incremental route of the stage left 18 tracks over, at the two
+SRAMs and the south-edge pins. Detailed routing uses every track: its violations fell from 338
+after the first iteration to none after the fourth, it ends with
+``Number of violations = 0`` and an empty DRC report, and sign-off's DRC of
+the partition passes.
+
+The flow's logs count the hold buffers of each repair (``RSZ-0032``). The
+repair in placement runs without a hold margin, and those after the tree and
+after global routing with 0.15 ns:
+
+================ ========== ========== ============== =====================
+Level            Placement  Tree       Global route   Tree and global route
+================ ========== ========== ============== =====================
+``dab_branch``   135        642        441            1,083
+``dab_sync``     25         289        74             363
+================ ========== ========== ============== =====================
+
+Drop of each partition as the top feeds it
+------------------------------------------
+
+The partition's ir check feeds it with ideal supplies at its 52 VDD and 54
+VSS TopMetal1 pin shapes. Its worst drop is 1.165 mV on VDD and 0.320 mV on
+VSS (0.097% and 0.027% of 1.2 V). The top's ir check loads each partition
+with the partition's own 7.79 mW and joins its pin shapes at one terminal
+node, whose voltage the top's instance voltage reports (``VDD.voltage.csv``
+and ``VSS.voltage.csv`` of the top's ir check) give in the row of each
+partition instance:
+
+.. code-block:: text
+
+   u_branch0,VDD,Metal1,636.4500,2092.4070,1.199978
+   u_branch1,VDD,Metal1,2016.0290,2092.4070,1.199980
+   u_branch2,VDD,Metal1,636.4500,561.1520,1.199994
+   u_branch3,VDD,Metal1,2016.0290,561.1520,1.199994
+   u_branch0,VSS,Metal1,633.1200,2082.7800,0.000021
+   u_branch1,VSS,Metal1,2019.3600,2082.7800,0.000020
+   u_branch2,VSS,Metal1,633.1200,570.7800,0.000014
+   u_branch3,VSS,Metal1,2019.3600,570.7800,0.000014
+
+The top's drop at the terminal added to the partition's worst drop gives:
+
+============= ============ ============ ============ ============
+Instance      VDD at the   VDD in all   VSS at the   VSS in all
+              terminal
+============= ============ ============ ============ ============
+``u_branch0`` 0.022 mV     1.187 mV     0.021 mV     0.341 mV
+                           (0.099%)                  (0.028%)
+``u_branch1`` 0.020 mV     1.185 mV     0.020 mV     0.340 mV
+                           (0.099%)                  (0.028%)
+``u_branch2`` 0.006 mV     1.171 mV     0.014 mV     0.334 mV
+                           (0.098%)                  (0.028%)
+``u_branch3`` 0.006 mV     1.171 mV     0.014 mV     0.334 mV
+                           (0.098%)                  (0.028%)
+============= ============ ============ ============ ============
+
+The reports give voltages to 1 uV. The terminal node stands for all pin
+shapes of a partition at once, so the sum leaves out how the top's drop
+varies from one strap of the partition to the next. The top's worst drop
+anywhere on each net (0.600 mV on VDD, 0.847 mV on VSS) bounds that, and
+the sum with it stays at 1.765 mV (0.147%) and 1.167 mV (0.097%). No single
+analysis of the top's grid with the partitions' grids inside it was run.
+
 Not run or not checked
 ----------------------
 
