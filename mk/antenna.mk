@@ -1,22 +1,28 @@
 # Antenna check with diodes counted per layer
 
 ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_GDS = $(call LEVEL_RESULTS,dab_sync)/6_final.gds
+ANTENNA_THREADS = 4
 KLAYOUT ?= klayout
 
 # Arguments: GDS, top cell, output folder
 define antenna_command
 python3 -u scripts/check_antenna.py --gds $(1) --top $(2) --kit-deck $(ANTENNA_KIT_DECK) \
-	  --klayout $(KLAYOUT) --out $(3)
+	  --klayout $(KLAYOUT) --threads $(ANTENNA_THREADS) --out $(3)
 endef
 
-.PHONY: check-antenna check-antenna-fault
+ANTENNA_LEVELS = $(addprefix check-antenna-,$(LEVELS))
 
-# Check the top's GDS, partitions included, which takes about half an hour
-check-antenna:
-	@mkdir -p $(CHECKS)/antenna
-	$(call antenna_command,$(ANTENNA_GDS),dab_sync,$(CHECKS)/antenna) 2>&1 | tee $(CHECKS)/antenna/antenna.rpt
-	grep -qx "ANTENNA PASS" $(CHECKS)/antenna/antenna.rpt
+.PHONY: check-antenna check-antenna-fault $(ANTENNA_LEVELS)
+
+# Check the top's GDS, partitions included
+check-antenna: check-antenna-dab_sync
+
+# Check each level's own GDS. The partition's GDS is checked alone as well,
+# because at the top its nets are judged only together with the top's wires.
+$(ANTENNA_LEVELS): check-antenna-%:
+	@mkdir -p $(CHECKS)/antenna_$*
+	$(call antenna_command,$(call LEVEL_RESULTS,$*)/6_final.gds,$*,$(CHECKS)/antenna_$*) 2>&1 | tee $(CHECKS)/antenna_$*/antenna.rpt
+	grep -qx "ANTENNA PASS" $(CHECKS)/antenna_$*/antenna.rpt
 
 # Put a 20 x 20 um Metal2 plate on the input of one inverter of the kit, once
 # with no diode and once with a diode that joins it only through Metal3. The

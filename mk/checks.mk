@@ -24,7 +24,7 @@ LEVEL_RESULTS = $(BUILD)/$(1)/$(call RESULTS,$(1))
 
 .PHONY: checks check-faults
 checks: check-reset-x $(foreach level,$(LEVELS),check-scan-$(level) check-yield-$(level) check-insertion-$(level)) \
-  check-flat-timing check-current-density check-antenna
+  check-flat-timing check-current-density $(addprefix check-antenna-,$(LEVELS))
 check-faults: check-floorplan-fault check-reset-x-fault check-scan-fault check-yield-fault check-insertion-fault check-flat-timing-fault \
   check-current-density-fault check-antenna-fault check-handoff-fault check-abstract-fault
 

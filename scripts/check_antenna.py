@@ -54,9 +54,9 @@ def write_deck(kit_deck, out):
     out.write_text(text)
 
 
-def run_deck(klayout, deck, gds, top, report, log, limit):
+def run_deck(klayout, deck, gds, top, report, log, limit, threads):
     command = [klayout, "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={top}",
-               "-rd", f"report={report}"]
+               "-rd", f"report={report}", "-rd", f"threads={threads}"]
     started = time.time()
     with open(log, "w") as output:
         try:
@@ -120,6 +120,7 @@ def main():
     parser.add_argument("--klayout", default="klayout")
     parser.add_argument("--out", required=True)
     parser.add_argument("--time-limit", type=int, default=3 * 3600)
+    parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -135,7 +136,8 @@ def main():
         print(f"      deck {deck}, from {args.kit_deck} with {len(CHANGES)} changes")
         if report.exists():
             report.unlink()
-        seconds = run_deck(args.klayout, deck, args.gds, args.top, report, log, args.time_limit)
+        print(f"      running on {args.threads} threads")
+        seconds = run_deck(args.klayout, deck, args.gds, args.top, report, log, args.time_limit, args.threads)
         categories, items = read_report(report)
     except (Unreadable, OSError, ElementTree.ParseError) as error:
         print(f"FAIL  {error}")
