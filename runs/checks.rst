@@ -270,6 +270,39 @@ All six pass with no violating endpoint. The worst setup in ``func`` at the
 slow corner is the partition's scan output to ``scan_out[5]``, which the
 functional constraints time against the soft-bit budget.
 
+Antennas of the partition's own GDS
+-----------------------------------
+
+``make check-antenna-LEVEL`` runs the stricter deck on one level's GDS and
+writes its report to ``checks/antenna_LEVEL`` in the build folder.
+``check-antenna`` stays the top's, and the release run's layout checks run
+both levels. The partition's GDS of run r19 (SHA-256 2e74bf4..., copied
+from the release build) was checked alone with
+``make check-antenna-dab_branch ANTENNA_THREADS=2``. Other work raised the
+machine's load from 0.6 at the start to 39 at the end, so the time is not
+that of an idle machine. Commit 78a5181.
+
+.. code-block:: text
+
+   Antenna check of dab_branch in .../dab_branch/results/ihp-sg13g2/dab_branch/base/6_final.gds, diodes counted per layer
+         running on 2 threads
+         31 rules run in 899 s
+   ok    Ant.b_Metal2: 0 gates over the rule
+   ANTENNA PASS
+
+========================= ============ ===========================================
+Check                     Result       Figures
+========================= ============ ===========================================
+Antennas, ``dab_branch``  PASS         31 rules, no gate over a ratio, 899 s
+alone                                  (15 min), 2.1 GB
+========================= ============ ===========================================
+
+At the top, a net that ends at a partition pin is judged together with the
+top's wires and the diodes placed beside the partition's inputs. Alone, the
+partition's own wires and diodes decide it, and every net passes. The
+planted faults (``make check-antenna-fault``) still fail both gates from
+Metal2 up with the deck's threads pinned.
+
 Not run yet
 -----------
 

@@ -292,5 +292,7 @@ Not run or not checked
   ran them beside other runs, and their times stay those of run r15.
 - No chip router was run over the top's abstract.
 - Scan capture was not timed, and no test patterns were generated.
-- The strict antenna check reads the top's GDS only, which holds the
-  partitions; the partition's GDS alone was not run through it.
+- The strict antenna check read the top's GDS only, which holds the
+  partitions. The partition's GDS of this run was checked alone after the
+  run and passes (Project checks: first runs, section Antennas of the
+  partition's own GDS).
