@@ -24,8 +24,8 @@ LEVEL_RESULTS = $(BUILD)/$(1)/$(call RESULTS,$(1))
 
 .PHONY: checks check-faults
 checks: check-reset-x $(foreach level,$(LEVELS),check-scan-$(level) check-yield-$(level) check-insertion-$(level)) \
-  check-flat-timing check-current-density check-antenna
-check-faults: check-floorplan-fault check-reset-x-fault check-scan-fault check-yield-fault check-insertion-fault check-flat-timing-fault \
+  check-flat-timing check-current-density check-antenna check-estimate-start
+check-faults: check-floorplan-fault check-reset-x-fault check-estimate-start-fault check-scan-fault check-yield-fault check-insertion-fault check-flat-timing-fault \
   check-current-density-fault check-antenna-fault check-handoff-fault check-abstract-fault
 
 # Four-state reset simulation of the top
@@ -53,6 +53,38 @@ check-reset-x-fault:
 	$(call reset_x_run,$(CHECKS)/reset_x_fault,$(CHECKS)/reset_x_fault/sim)
 	grep -qx "RESET X FAIL" $(CHECKS)/reset_x_fault/sim/run.log
 	@echo "The reset check failed on the FIFO count without reset, as it must"
+
+# Estimate sequencer of the frequency loop after the loop starts running,
+# proved on the alignment block with all its inputs free. The prover can't
+# read the RTL's simulation assertions, so they are left out of its copy.
+ESTIMATE_START_SOURCES = alignment timebase frame_control shared_peak freq_loop cordic
+
+define estimate_start_run
+rm -rf $(2) && mkdir -p $(2)/src && \
+	  for source in $(ESTIMATE_START_SOURCES); do \
+	    sed -E '/^\s*[a-z_]+ : assert property/,/\);\s*$$/d' $(1)/rtl/top/$$source.sv > $(2)/src/$$source.sv || exit 1; \
+	  done && \
+	  cp tests/formal/estimate_after_start.sv $(2)/src && cp tests/formal/estimate_after_start.sby $(2) && \
+	  echo "Proving the estimate sequencer idle after the loop starts, from $(1) ($(3))" && \
+	  ( cd $(2) && sby -f estimate_after_start.sby $(3) > sby.log 2>&1 || true ) && \
+	  grep -h "summary\|DONE" $(2)/sby.log
+endef
+
+.PHONY: check-estimate-start check-estimate-start-fault
+check-estimate-start:
+	$(call estimate_start_run,.,$(CHECKS)/estimate_start,prove cover)
+	grep -q "^PASS" $(CHECKS)/estimate_start/estimate_after_start_prove/status
+	grep -q "^PASS" $(CHECKS)/estimate_start/estimate_after_start_cover/status
+
+# Open the PRS window at the null end in a copy of the frame control, which
+# lets an estimate start while the loop has just begun
+check-estimate-start-fault:
+	rm -rf $(CHECKS)/estimate_start_fault && mkdir -p $(CHECKS)/estimate_start_fault
+	cp -r rtl $(CHECKS)/estimate_start_fault/rtl
+	patch -d $(CHECKS)/estimate_start_fault -p1 < tests/faults/window_at_detect.patch
+	$(call estimate_start_run,$(CHECKS)/estimate_start_fault,$(CHECKS)/estimate_start_fault/proof,prove)
+	grep -q "^FAIL" $(CHECKS)/estimate_start_fault/proof/estimate_after_start_prove/status
+	@echo "The estimate check failed on the early PRS window, as it must"
 
 # Scan shift simulation through every chain of the latest DEF of a level,
 # the routed one once it exists. The top's chains run through the
