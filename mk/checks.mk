@@ -24,8 +24,8 @@ LEVEL_RESULTS = $(BUILD)/$(1)/$(call RESULTS,$(1))
 
 .PHONY: checks check-faults
 checks: check-reset-x $(foreach level,$(LEVELS),check-scan-$(level) check-yield-$(level) check-insertion-$(level)) \
-  check-flat-timing check-current-density check-antenna check-estimate-start
-check-faults: check-floorplan-fault check-reset-x-fault check-estimate-start-fault check-scan-fault check-yield-fault check-insertion-fault check-flat-timing-fault \
+  check-flat-timing check-current-density check-antenna check-estimate-start check-cordic-stop
+check-faults: check-floorplan-fault check-reset-x-fault check-estimate-start-fault check-cordic-stop-fault check-scan-fault check-yield-fault check-insertion-fault check-flat-timing-fault \
   check-current-density-fault check-antenna-fault check-handoff-fault check-abstract-fault
 
 # Four-state reset simulation of the top
@@ -59,11 +59,15 @@ check-reset-x-fault:
 # read the RTL's simulation assertions, so they are left out of its copy.
 ESTIMATE_START_SOURCES = alignment timebase frame_control shared_peak freq_loop cordic
 
-define estimate_start_run
+define formal_sources
 rm -rf $(2) && mkdir -p $(2)/src && \
 	  for source in $(ESTIMATE_START_SOURCES); do \
 	    sed -E '/^\s*[a-z_]+ : assert property/,/\);\s*$$/d' $(1)/rtl/top/$$source.sv > $(2)/src/$$source.sv || exit 1; \
-	  done && \
+	  done
+endef
+
+define estimate_start_run
+$(call formal_sources,$(1),$(2)) && \
 	  cp tests/formal/estimate_after_start.sv $(2)/src && cp tests/formal/estimate_after_start.sby $(2) && \
 	  echo "Proving the estimate sequencer idle after the loop starts, from $(1) ($(3))" && \
 	  ( cd $(2) && sby -f estimate_after_start.sby $(3) > sby.log 2>&1 || true ) && \
@@ -85,6 +89,35 @@ check-estimate-start-fault:
 	$(call estimate_start_run,$(CHECKS)/estimate_start_fault,$(CHECKS)/estimate_start_fault/proof,prove)
 	grep -q "^FAIL" $(CHECKS)/estimate_start_fault/proof/estimate_after_start_prove/status
 	@echo "The estimate check failed on the early PRS window, as it must"
+
+# A CORDIC put into its scaling step on a stop, instead of idle, against the
+# frequency loop as it is. With the sequencer idle for 20 cycles after a
+# start, as check-estimate-start proves, the two loops' outputs must be equal
+# in every cycle. The fault check drops that idle time, which must let the
+# outputs part.
+define cordic_stop_run
+$(call formal_sources,.,$(1)) && \
+	  sed -e 's/^module cordic (/module cordic_scale_on_stop (/' -e '/if (flush) begin/{n;s/step <= IDLE;/step <= SCALE;/}' \
+	    $(1)/src/cordic.sv > $(1)/src/cordic_scale_on_stop.sv && \
+	  sed -e 's/^module freq_loop (/module freq_loop_scale_on_stop (/' -e 's/^  cordic u_cordic (/  cordic_scale_on_stop u_cordic (/' \
+	    $(1)/src/freq_loop.sv > $(1)/src/freq_loop_scale_on_stop.sv && \
+	  test $$(grep -c "step <= SCALE;" $(1)/src/cordic_scale_on_stop.sv) -eq 2 && \
+	  grep -q "cordic_scale_on_stop u_cordic" $(1)/src/freq_loop_scale_on_stop.sv && \
+	  cp tests/formal/cordic_stop_pair.sv $(1)/src && cp tests/formal/cordic_stop_pair.sby $(1) && \
+	  echo "Comparing the frequency loop with the CORDIC stop fault ($(2))" && \
+	  ( cd $(1) && sby -f cordic_stop_pair.sby $(2) > sby.log 2>&1 || true ) && \
+	  grep -h "summary\|DONE" $(1)/sby.log
+endef
+
+.PHONY: check-cordic-stop check-cordic-stop-fault
+check-cordic-stop:
+	$(call cordic_stop_run,$(CHECKS)/cordic_stop,prove)
+	grep -q "^PASS" $(CHECKS)/cordic_stop/cordic_stop_pair_prove/status
+
+check-cordic-stop-fault:
+	$(call cordic_stop_run,$(CHECKS)/cordic_stop_fault,fault)
+	grep -q "^FAIL" $(CHECKS)/cordic_stop_fault/cordic_stop_pair_fault/status
+	@echo "The CORDIC stop comparison failed without the idle time, as it must"
 
 # Scan shift simulation through every chain of the latest DEF of a level,
 # the routed one once it exists. The top's chains run through the
