@@ -58,8 +58,36 @@ handoff-insertion: handoff-views
 	  >> $(INSERTION_TABLE)
 	cat $(INSERTION_TABLE)
 
+# Hand-off SDC of each level and mode, written by the timer from the
+# project's constraints on the routed layout with every corner's parasitics,
+# so that each port budget names its reference register and needs no
+# procedure of the project
+HANDOFF_MODES = func shift
+HANDOFF_SDC = $(HANDOFF)/$(1)/$(1).$(2).sdc
+HANDOFF_LEFS = $(CHECK_LEFS) $(if $(filter dab_sync,$(1)),$(HANDOFF)/dab_branch/dab_branch.lef)
+HANDOFF_LIBERTY = $(LIBERTY_$(2)) $(if $(filter dab_sync,$(1)),$(HANDOFF)/dab_branch/dab_branch_$(VIEW_NAME_$(2)).lib)
+HANDOFF_SDC_RUNS = $(foreach level,$(LEVELS),$(addprefix $(level)-,$(HANDOFF_MODES)))
+handoff_sdc_level = $(firstword $(subst -, ,$(1)))
+handoff_sdc_mode = $(word 2,$(subst -, ,$(1)))
+handoff_sdc_corner = $(word 3,$(subst -, ,$(1)))
+
+.PHONY: handoff-sdc $(addprefix handoff-sdc-,$(HANDOFF_SDC_RUNS))
+handoff-sdc: $(addprefix handoff-sdc-,$(HANDOFF_SDC_RUNS))
+
+$(addprefix handoff-sdc-,$(HANDOFF_SDC_RUNS)): handoff-sdc-%: handoff-views
+	@mkdir -p $(HANDOFF_WORK)
+	( WRITE_LEVEL=$(call handoff_sdc_level,$*) WRITE_SDC=constraints/$(call handoff_sdc_level,$*).$(call handoff_sdc_mode,$*).sdc \
+	  WRITE_CORNERS="$(HANDOFF_CORNERS)" WRITE_LEFS="$(call HANDOFF_LEFS,$(call handoff_sdc_level,$*))" \
+	  WRITE_DEF=$(call ROUTED_DEF,$(call handoff_sdc_level,$*)) \
+	  $(foreach corner,$(HANDOFF_CORNERS),WRITE_LIBERTY_$(corner)="$(call HANDOFF_LIBERTY,$(call handoff_sdc_level,$*),$(corner))" \
+	    WRITE_SPEF_$(corner)=$(HANDOFF)/$(call handoff_sdc_level,$*)/$(call handoff_sdc_level,$*).$(corner).spef) \
+	  WRITE_OUT=$(call HANDOFF_SDC,$(call handoff_sdc_level,$*),$(call handoff_sdc_mode,$*)) \
+	  openroad -exit -no_init -threads 2 scripts/write_handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 ) \
+	  || { tail -5 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	grep -A4 "^Wrote" $(HANDOFF_WORK)/sdc_$*.log
+
 # Every view of both levels, with its size and digest
-handoff-manifest: handoff-pins handoff-yield handoff-insertion
+handoff-manifest: handoff-pins handoff-yield handoff-insertion handoff-sdc
 	python3 scripts/write_manifest.py --handoff $(HANDOFF) --levels $(LEVELS) \
 	  --extra "dab_sync:dab_sync.pins.csv:pin order" --shared "insertion.csv:insertion table"
 
@@ -82,8 +110,46 @@ readback_level = $(firstword $(subst -, ,$(1)))
 readback_corner = $(lastword $(subst -, ,$(1)))
 readback_view = $(HANDOFF)/$(call readback_level,$(1))/$(call readback_level,$(1))_$(VIEW_NAME_$(call readback_corner,$(1))).lib
 
-handoff-readback: handoff-manifest
+handoff-readback: handoff-manifest handoff-sdc-readback
 	status=0; $(foreach run,$(READBACK_RUNS),( $(call handoff_readback,$(call readback_level,$(run)),$(call readback_corner,$(run)),$(call readback_view,$(run)),$(HANDOFF_WORK)/readback_$(run)) ) || status=1; ) exit $$status
+
+# Time each level in each mode and corner in two fresh sessions on the
+# hand-off netlist and parasitics, first with the project's constraints and
+# then with the hand-off SDC, whose worst setup and hold slack must match.
+# Arguments: level, mode, corner, hand-off SDC, output folder.
+#
+# The hand-off SDC names for each clock the one register nearest the mean
+# arrival at every corner, where sign-off takes the nearest at the corner it
+# times. A port path can then move by the gap between the two registers'
+# arrivals, at most 2.5 ps on the layout of run r19, so the slacks need only
+# agree within 5 ps.
+HANDOFF_SDC_TOLERANCE = 0.005
+
+define handoff_sdc_session
+CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LEFS="$(call HANDOFF_LEFS,$(1))" \
+	    CHECK_LIBERTY="$(call HANDOFF_LIBERTY,$(1),$(3))" CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	    CHECK_SPEF=$(HANDOFF)/$(1)/$(1).$(3).spef openroad -exit -no_init -threads 2 scripts/check_handoff_sdc.tcl
+endef
+
+define handoff_sdc_readback
+mkdir -p $(5) && \
+	  ( CHECK_SDC=constraints/$(1).$(2).sdc CHECK_SLACK_OUT=$(5)/project.txt \
+	    $(call handoff_sdc_session,$(1),$(2),$(3)) > $(5)/project.log 2>&1 || true ) && \
+	  { grep -E "^(FAIL|      |Timing|SDC)" $(5)/project.log || tail -5 $(5)/project.log; } && \
+	  grep -q "^SDC READBACK DONE" $(5)/project.log && \
+	  ( CHECK_SDC=$(4) CHECK_EXPECTED=$(5)/project.txt CHECK_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
+	    $(call handoff_sdc_session,$(1),$(2),$(3)) > $(5)/readback.log 2>&1 || true ) && \
+	  { grep -E "^(ok|FAIL|      |Timing|SDC)" $(5)/readback.log || tail -5 $(5)/readback.log; } && \
+	  grep -q "^SDC READBACK PASS" $(5)/readback.log
+endef
+
+SDC_READBACK_RUNS = $(foreach run,$(HANDOFF_SDC_RUNS),$(addprefix $(run)-,$(HANDOFF_CORNERS)))
+
+.PHONY: handoff-sdc-readback $(addprefix handoff-sdc-readback-,$(SDC_READBACK_RUNS))
+handoff-sdc-readback: $(addprefix handoff-sdc-readback-,$(SDC_READBACK_RUNS))
+
+$(addprefix handoff-sdc-readback-,$(SDC_READBACK_RUNS)): handoff-sdc-readback-%: handoff-sdc
+	$(call handoff_sdc_readback,$(call handoff_sdc_level,$*),$(call handoff_sdc_mode,$*),$(call handoff_sdc_corner,$*),$(call HANDOFF_SDC,$(call handoff_sdc_level,$*),$(call handoff_sdc_mode,$*)),$(HANDOFF_WORK)/sdc_readback_$*)
 
 # Distances from the top's signal pins to their port registers
 .PHONY: report-port-registers
