@@ -180,9 +180,9 @@ $(BUILD)/dab_branch/views.done: $(BUILD)/dab_branch/parasitics.done $(SDC_dab_br
 	touch $@
 
 # Hand-off views of the top, from its routed database, and the views of
-# both levels gathered with their constraints and extracted parasitics.
-# mk/handoff.mk adds the pin order, yield reports, insertion table and
-# manifest, and reads the views back.
+# both levels gathered with their extracted parasitics. mk/handoff.mk adds
+# the SDC, pin order, yield reports, insertion table and manifest, and reads
+# the views back.
 TOP_RESULTS = $(BUILD)/dab_sync/$(call RESULTS,dab_sync)
 HANDOFF = $(BUILD)/handoff
 
@@ -208,7 +208,6 @@ handoff-views: views-dab_branch views-dab_sync
 	  NETLIST_SOURCE=$(VIEW_SOURCE) NETLIST_OUT=$(HANDOFF)/dab_branch/dab_branch.v RUN_LOG_NAME_STEM=handoff_netlist > /dev/null
 	cp $(addprefix $(TOP_RESULTS)/dab_sync,.gds .lef .v _slow.lib _fast.lib _typ.lib) $(HANDOFF)/dab_sync
 	for level in $(LEVELS); do \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level; \
 	  for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    spef=$(BUILD)/signoff/parasitics_$$level/parasitics/$$corner.spef; \
 	    test -s $$spef || { echo "No extracted parasitics of $$level at $$corner"; exit 1; }; \
