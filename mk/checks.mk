@@ -26,7 +26,7 @@ LEVEL_RESULTS = $(BUILD)/$(1)/$(call RESULTS,$(1))
 checks: check-reset-x $(foreach level,$(LEVELS),check-scan-$(level) check-yield-$(level) check-insertion-$(level)) \
   check-flat-timing check-current-density check-antenna
 check-faults: check-floorplan-fault check-reset-x-fault check-scan-fault check-yield-fault check-insertion-fault check-flat-timing-fault \
-  check-current-density-fault check-antenna-fault check-handoff-fault check-abstract-fault
+  check-current-density-fault check-antenna-fault check-handoff-fault check-handoff-sdc-fault check-abstract-fault
 
 # Four-state reset simulation of the top
 RESET_X_SOURCES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/branch/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -105,7 +105,7 @@ mkdir -p $(CHECKS)/yield_$(1) && \
 	    | tee $(CHECKS)/yield_$(1)/yield.rpt
 endef
 
-.PHONY: check-yield-dab_branch check-yield-dab_sync check-yield-fault check-handoff-fault
+.PHONY: check-yield-dab_branch check-yield-dab_sync check-yield-fault check-handoff-fault check-handoff-sdc-fault
 check-yield-dab_branch check-yield-dab_sync: check-yield-%:
 	$(call yield_run,$*,$(call YIELD_DEF,$*))
 
@@ -197,3 +197,21 @@ check-handoff-fault:
 	grep -q "^FAIL  clk_axi max latency" $(CHECKS)/handoff_fault/copy/readback.log
 	grep -qx "HANDOFF FAIL: dab_sync at slow_1p08V_125C, [0-9]* checks failed" $(CHECKS)/handoff_fault/copy/readback.log
 	@echo "The read-back failed on the raised clk_axi latency, as it must"
+
+# Lower the hold budget of one input by 0.1 ns in a copy of the partition's
+# functional hand-off SDC. The unchanged SDC must match the project's hold
+# slack at the slow corner, where that input's path is the worst, and the
+# copy must miss it.
+SDC_FAULT_PORT = ctl_freq[17]
+SDC_FAULT = $(CHECKS)/handoff_sdc_fault
+
+check-handoff-sdc-fault:
+	@mkdir -p $(SDC_FAULT)
+	python3 tests/faults/sdc_budget.py --sdc $(call HANDOFF_SDC,dab_branch,func) --port '$(SDC_FAULT_PORT)' --side min --shift -0.1 \
+	  --out $(SDC_FAULT)/dab_branch.func.sdc
+	( $(call handoff_sdc_readback,dab_branch,func,slow_1p08V_125C,$(call HANDOFF_SDC,dab_branch,func),$(SDC_FAULT)/view) ) || true
+	grep -q "^ok    worst hold slack" $(SDC_FAULT)/view/readback.log
+	! ( $(call handoff_sdc_readback,dab_branch,func,slow_1p08V_125C,$(SDC_FAULT)/dab_branch.func.sdc,$(SDC_FAULT)/copy) )
+	grep -q "^FAIL  worst hold slack" $(SDC_FAULT)/copy/readback.log
+	grep -qx "SDC READBACK FAIL: dab_branch in func at slow_1p08V_125C, 1 checks failed" $(SDC_FAULT)/copy/readback.log
+	@echo "The SDC read-back failed on the lowered hold budget, as it must"
