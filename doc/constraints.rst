@@ -40,7 +40,9 @@ file sources sign-off's SDC procedures and takes the clock argument of each
 port delay from ``at_mean_arrival``, which names the clock alone before the
 clock tree exists and adds the reference pin after it. Source the file again
 after clock tree synthesis, with ``clock_tree_built`` set, so that the budgets
-follow the tree.
+follow the tree. The hand-off SDC of each mode is written from these files by
+the timer on the routed layout (``make handoff-sdc``), with each reference pin
+named, so it needs none of these procedures.
 
 Top port budgets
 ----------------

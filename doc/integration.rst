@@ -264,10 +264,26 @@ logic. Inside the block the path from each reset pin to its synchronizer's
 first stage is held to 4.0 ns.
 
 Sign-off met every budget in both modes at the slow and fast corners (run
-r19). The SDC
-files of the hand-off name the budgets' reference register through the
-sign-off procedure ``at_mean_arrival``, so read them where that procedure is
-installed.
+r19).
+
+The hand-off holds one SDC file for each mode of each level, in plain SDC
+that any timer can read. The timer writes it from the project's constraints
+on the routed layout, with every corner's parasitics read. Each budget gives
+its reference register by ``-reference_pin``, the register of that clock
+whose arrival lies nearest the mean at all three corners, and the file
+sources no other file. Times are in ns and loads in pF, the units of the
+kit's Liberty files. Read it with the level's netlist and the SPEF and
+Liberty views of the corner you time. Sign-off picks the register nearest
+the mean at each corner alone, so a port path in your timer can differ from
+sign-off's by the gap between the two registers' arrivals. On the layout of
+run r19 that gap moved no worst slack by more than 2.5 ps.
+
+The hand-off read-back (``make handoff``) times each level in each mode and
+corner in two fresh sessions on the hand-off netlist and SPEF, first with
+the project's constraints and then with the hand-off SDC. It fails where
+either worst setup or worst hold slack differs by more than 5 ps, or where
+the SDC sources a file, names a path of the machine or leaves a procedure
+of the project defined.
 
 Resets
 ------
@@ -362,8 +378,8 @@ Netlist                 routed Verilog without fill cells, for LVS and    presen
                         gate-level simulation
 SPEF, one per corner    sign-off's parasitics, for flat timing with the   present
                         netlists
-SDC, ``func`` and       the block's constraints, for timing it in the     present
-``shift``               chip and for the port budgets
+SDC, ``func`` and       the block's constraints in plain SDC, for timing  present
+``shift``               it in the chip and for the port budgets
 Pin order               every pin's edge, layer and position, the table   present
                         in Pins
 Yield-rule reports      one report for each of the three yield rules,     present
@@ -394,5 +410,6 @@ What was not checked
   Your grid's own drop is not included.
 - Scan capture (``scan_mode`` at 1, ``scan_en`` at 0) is not a timed mode of
   the block, and no test patterns are delivered.
-- The hand-off SDC files need the sign-off procedure ``at_mean_arrival``
-  (Port budgets), so a timer without it cannot read them unchanged.
+- The hand-off SDC has been read back in OpenROAD's timer only. The
+  read-back compares the worst setup and hold slack of each mode and corner,
+  not each path or the pulse-width checks (Port budgets).
