@@ -44,8 +44,13 @@ write_sdc -no_timestamp -digits 6 $out
 set file [open $out]
 set text [read $file]
 close $file
+set delays [regexp -all -line {^set_(input|output)_delay } $text]
+set bare [regexp -all -line {^set_(input|output)_delay (?!.*-reference_pin)} $text]
+if {$delays == 0 || $bare > 0} {
+  stop "$bare of $delays port delays in $out have no reference pin"
+}
 set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $text]]
-puts "Wrote $out, [llength [split $text \n]] lines, reference pins:"
+puts "Wrote $out, $delays port delays, reference pins:"
 foreach reference $references {
   regexp {\{([^\}]*)\}} $reference -> pin
   puts "  $pin"
