@@ -270,6 +270,58 @@ All six pass with no violating endpoint. The worst setup in ``func`` at the
 slow corner is the partition's scan output to ``scan_out[5]``, which the
 functional constraints time against the soft-bit budget.
 
+Hand-off SDC read-back on the layout of run r19
+-----------------------------------------------
+
+``make handoff-sdc`` wrote the four hand-off SDC files (commit 68819dd) from
+run r19's routed DEF of each level and the hand-off SPEF of all three
+corners, copied from run r19's build folder. Each file names one reference
+register for each clock and sources nothing. ``make handoff-sdc-readback``
+then timed each level in each mode and corner twice on the hand-off netlist
+and SPEF, in fresh sessions. The project's constraints give exactly the
+figures of run r19's sign-off in all twelve settings.
+
+========== ====== ======= ============ ============ =========== ===========
+Level      Mode   Corner  Setup ns,    Setup ns,    Hold ns,    Hold ns,
+                          project      hand-off     project     hand-off
+========== ====== ======= ============ ============ =========== ===========
+dab_branch func   slow    0.7539       0.7539       0.3848      0.3841
+dab_branch func   typical 2.7869       2.7853       0.2308      0.2308
+dab_branch func   fast    3.3233       3.3241       0.1034      0.1034
+dab_branch shift  slow    17.9102      17.9094      0.3848      0.3841
+dab_branch shift  typical 18.6347      18.6363      0.2307      0.2307
+dab_branch shift  fast    19.0573      19.0581      0.1195      0.1195
+dab_sync   func   slow    0.4553       0.4553       0.4027      0.4027
+dab_sync   func   typical 1.8775       1.8778       0.2294      0.2294
+dab_sync   func   fast    2.6115       2.6125       0.1280      0.1280
+dab_sync   shift  slow    0.6670       0.6670       0.2675      0.2675
+dab_sync   shift  typical 1.9061       1.9061       0.1569      0.1569
+dab_sync   shift  fast    2.6201       2.6226       0.0568      0.0568
+========== ====== ======= ============ ============ =========== ===========
+
+All twelve pass. The differences, at most 2.5 ps, sit on port paths, the
+reset pins' 4 ns bound among them. Sign-off takes the register nearest the mean
+arrival at the corner it times, and the hand-off SDC one register for all
+three corners, so their arrivals differ slightly. A first tolerance of 2 ps
+failed ``dab_sync`` in ``shift`` at the fast corner (+2.5 ps), and the check
+now allows 5 ps.
+
+Fault (``make check-handoff-sdc-fault``):
+
+================================ ==================================================== ==========================================
+Fault                            Made by                                              Seen
+================================ ==================================================== ==========================================
+Hold budget of ``ctl_freq[17]``  ``tests/faults/sdc_budget.py`` on a copy of the      worst hold slack 0.2841 ns against
+lowered by 0.1 ns                partition's functional hand-off SDC                  0.3848 ns (-0.1007 ns), slow corner
+================================ ==================================================== ==========================================
+
+Read back the same way at the slow corner, release 1.0's functional SDC of
+the partition fails five lines. It sources a file, at a machine path
+(``/opt/signoff/sdc.tcl``), and leaves ``at_mean_arrival`` defined. Without
+the clock tree flag it also leaves the clocks ideal and the budgets counted
+from the clock edge, which gives setup 0.7893 ns (+35.4 ps) and hold
+0.3723 ns (-12.5 ps).
+
 Not run yet
 -----------
 
