@@ -65,9 +65,9 @@ if {[catch {read_sdc $sdc} message]} {
 if {$project} {
   set_propagated_clock [all_clocks]
 } else {
-  set helpers [lmap name {at_mean_arrival mean_clock_arrival} {expr {[llength [info procs ::$name]] ? $name : [continue]}}]
-  verdict [expr {[llength $helpers] == 0}] \
-    "no procedure of the project is defined after reading it ([expr {[llength $helpers] ? [join $helpers {, }] : {none}}])"
+  set procedures [lmap name {at_mean_arrival mean_clock_arrival} {expr {[llength [info procs ::$name]] ? $name : [continue]}}]
+  verdict [expr {[llength $procedures] == 0}] \
+    "no procedure of the project is defined after reading it ([expr {[llength $procedures] ? [join $procedures {, }] : {none}}])"
 }
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 set propagated [llength [lmap clock [all_clocks] {expr {[$clock is_propagated] ? $clock : [continue]}}]]
