@@ -94,7 +94,7 @@ doc/images/dab_sync_congestion.png: $(BUILD)/dab_sync/grt.done flow/scripts/cong
 # runs, and the target fails if any part fails.
 SIGNOFF_JOBS = 4
 LAYOUT_CHECKS = check-reset-x $(foreach level,$(LEVELS),check-scan-$(level) check-yield-$(level) check-insertion-$(level)) \
-  $(ANTENNA_LEVELS) check-floorplan
+  $(ANTENNA_LEVELS) check-floorplan check-estimate-start check-cordic-stop
 
 .PHONY: signoff signoff-parts signoff-dab_branch signoff-dab_sync signoff-after layout-checks
 signoff:
