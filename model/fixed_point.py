@@ -13,7 +13,17 @@ def rnd(x, s):
     return (x + (1 << (s - 1))) >> s
 
 
-def sat(x, n):
+def count_beyond(x, n, tally, key):
+    """Add the number of values outside n bits to tally[key]."""
+    if tally is None:
+        return
+    x = np.asarray(x)
+    beyond = np.count_nonzero((x < -(1 << (n - 1))) | (x > (1 << (n - 1)) - 1))
+    tally[key] = tally.get(key, 0) + int(beyond)
+
+
+def sat(x, n, tally=None, key=None):
+    count_beyond(x, n, tally, key)
     low = -(1 << (n - 1))
     high = (1 << (n - 1)) - 1
     if isinstance(x, np.ndarray):
@@ -52,7 +62,7 @@ def cos_sin(a):
     return c, s
 
 
-def forward(re, im):
+def forward(re, im, tally=None):
     """Forward transform: natural order in, bin f at index bitrev11(f) out."""
     re = np.asarray(re, dtype=np.int64).copy()
     im = np.asarray(im, dtype=np.int64).copy()
@@ -68,12 +78,13 @@ def forward(re, im):
         d_im = a_im - b_im
         ar[:, 0, :] = rnd(a_re + b_re, 1)
         ai[:, 0, :] = rnd(a_im + b_im, 1)
-        ar[:, 1, :] = sat(rnd(d_re * wre - d_im * wim, 16), 16)
-        ai[:, 1, :] = sat(rnd(d_re * wim + d_im * wre, 16), 16)
+        key = f"forward_{s}"
+        ar[:, 1, :] = sat(rnd(d_re * wre - d_im * wim, 16), 16, tally, key)
+        ai[:, 1, :] = sat(rnd(d_re * wim + d_im * wre, 16), 16, tally, key)
     return re, im
 
 
-def inverse(re, im):
+def inverse(re, im, tally=None):
     """Inverse transform: bit-reversed order in, tap n at index n out."""
     re = np.asarray(re, dtype=np.int64).copy()
     im = np.asarray(im, dtype=np.int64).copy()
@@ -87,10 +98,11 @@ def inverse(re, im):
         b_re, b_im = ar[:, 1, :].copy(), ai[:, 1, :].copy()
         p_re = rnd(b_re * wre - b_im * wim, 15)
         p_im = rnd(b_re * wim + b_im * wre, 15)
-        ar[:, 0, :] = sat(rnd(a_re + p_re, 1), 16)
-        ai[:, 0, :] = sat(rnd(a_im + p_im, 1), 16)
-        ar[:, 1, :] = sat(rnd(a_re - p_re, 1), 16)
-        ai[:, 1, :] = sat(rnd(a_im - p_im, 1), 16)
+        key = f"inverse_{s}"
+        ar[:, 0, :] = sat(rnd(a_re + p_re, 1), 16, tally, key)
+        ai[:, 0, :] = sat(rnd(a_im + p_im, 1), 16, tally, key)
+        ar[:, 1, :] = sat(rnd(a_re - p_re, 1), 16, tally, key)
+        ai[:, 1, :] = sat(rnd(a_im - p_im, 1), 16, tally, key)
     return re, im
 
 

@@ -23,6 +23,7 @@ BLOCK = 64
 IDLE, SEARCH, ACQ, FINE, TRACK = range(5)
 STATE_NAMES = ["IDLE", "SEARCH", "ACQ", "FINE", "TRACK"]
 PRS, DATA, GUARD = 1, 2, 3
+WINDOW_NAMES = {PRS: "prs", DATA: "data", GUARD: "guard"}
 
 # map output positions to carriers and bins
 POSITIONS = np.arange(1536)
@@ -89,10 +90,10 @@ def frame_windows(state, acq_gi):
     return windows
 
 
-def complex_weight(x_re, x_im, w_re, w_im, shift, bits):
+def complex_weight(x_re, x_im, w_re, w_im, shift, bits, tally=None, key=None):
     """sat(rnd(X * conj(W), shift), bits) for each part."""
-    out_re = sat(rnd(x_re * w_re + x_im * w_im, shift), bits)
-    out_im = sat(rnd(x_im * w_re - x_re * w_im, shift), bits)
+    out_re = sat(rnd(x_re * w_re + x_im * w_im, shift), bits, tally, key)
+    out_im = sat(rnd(x_im * w_re - x_re * w_im, shift), bits, tally, key)
     return out_re, out_im
 
 
@@ -117,8 +118,9 @@ class NullDetector:
 
 
 class Branch:
-    def __init__(self, index):
+    def __init__(self, index, tally=None):
         self.index = index
+        self.tally = {} if tally is None else tally
         self.null = NullDetector()
         self.weight_re = np.zeros(1536, dtype=np.int64)
         self.weight_im = np.zeros(1536, dtype=np.int64)
@@ -133,14 +135,14 @@ class Branch:
 
     def prs(self, y_re, y_im, slope, win_shift):
         """Phase reference: products, weights, weighted carriers, impulse response."""
-        x_re, x_im = fx.forward(y_re, y_im)
+        x_re, x_im = fx.forward(y_re, y_im, self.tally)
         bx_re = x_re[BIN_INDEX]
         bx_im = x_im[BIN_INDEX]
         self.reference_bins = (bx_re, bx_im)
 
         # turn by -m quarter turns, negations saturated
         def neg(v):
-            return sat(-v, 16)
+            return sat(-v, 16, self.tally, "phase_reference")
 
         p_re = np.select([PHASE == 0, PHASE == 1, PHASE == 2], [bx_re, bx_im, neg(bx_re)], neg(bx_im))
         p_im = np.select([PHASE == 0, PHASE == 1, PHASE == 2], [bx_im, neg(bx_re), neg(bx_im)], bx_re)
@@ -156,16 +158,16 @@ class Branch:
         r_minus_im = rnd(-before_re * s_m + before_im * c_m, 15)
         r_plus_re = rnd(after_re * c_p - after_im * s_p, 15)
         r_plus_im = rnd(after_re * s_p + after_im * c_p, 15)
-        self.weight_re = sat(rnd(r_minus_re + 2 * p_re + r_plus_re, 2), 10)
-        self.weight_im = sat(rnd(r_minus_im + 2 * p_im + r_plus_im, 2), 10)
-        wc = complex_weight(bx_re, bx_im, self.weight_re, self.weight_im, 6, 16)
+        self.weight_re = sat(rnd(r_minus_re + 2 * p_re + r_plus_re, 2), 10, self.tally, "weighting")
+        self.weight_im = sat(rnd(r_minus_im + 2 * p_im + r_plus_im, 2), 10, self.tally, "weighting")
+        wc = complex_weight(bx_re, bx_im, self.weight_re, self.weight_im, 6, 16, self.tally, "readout")
 
         # transform the products to the impulse response
         prod_re = np.zeros(2048, dtype=np.int64)
         prod_im = np.zeros(2048, dtype=np.int64)
         prod_re[BIN_INDEX] = p_re
         prod_im[BIN_INDEX] = p_im
-        h_re, h_im = fx.inverse(prod_re, prod_im)
+        h_re, h_im = fx.inverse(prod_re, prod_im, self.tally)
         peak, power = fx.peak_search(h_re, h_im)
         taps = (np.roll(h_re, 64 - peak)[:128].copy(), np.roll(h_im, 64 - peak)[:128].copy())
 
@@ -177,7 +179,8 @@ class Branch:
                 prev_re, prev_im = self.history[1 - self.frame]
                 a_re, a_im = int(taps[0][64]), int(taps[1][64])
                 b_re, b_im = int(prev_re[j]), int(prev_im[j])
-                f2f = (sat(a_re * b_re + a_im * b_im, 32), sat(a_im * b_re - a_re * b_im, 32))
+                f2f = (sat(a_re * b_re + a_im * b_im, 32, self.tally, "phase_reference"),
+                       sat(a_im * b_re - a_re * b_im, 32, self.tally, "phase_reference"))
         self.history[self.frame] = taps
         self.current_taps = taps
         self.frame ^= 1
@@ -188,19 +191,19 @@ class Branch:
         return wc
 
     def data(self, y_re, y_im, count):
-        x_re, x_im = fx.forward(y_re, y_im)
+        x_re, x_im = fx.forward(y_re, y_im, self.tally)
         bx_re = x_re[BIN_INDEX[:count]]
         bx_im = x_im[BIN_INDEX[:count]]
-        self.weighted = complex_weight(bx_re, bx_im, self.weight_re[:count], self.weight_im[:count], 6, 16)
+        self.weighted = complex_weight(bx_re, bx_im, self.weight_re[:count], self.weight_im[:count], 6, 16,
+                                       self.tally, "readout")
         return self.weighted
 
-    @staticmethod
-    def guard(y_re, y_im):
+    def guard(self, y_re, y_im):
         a_re, a_im = y_re[2048:], y_im[2048:]
         b_re, b_im = y_re[:504], y_im[:504]
         g_re = int(np.sum(a_re * b_re + a_im * b_im))
         g_im = int(np.sum(a_im * b_re - a_re * b_im))
-        return sat(rnd(g_re, 10), 32), sat(rnd(g_im, 10), 32)
+        return sat(rnd(g_re, 10), 32, self.tally, "guard"), sat(rnd(g_im, 10), 32, self.tally, "guard")
 
 
 @dataclass
@@ -209,6 +212,7 @@ class Result:
     registers: dict = field(default_factory=dict)
     log: list = field(default_factory=list)
     symbols: list = field(default_factory=list)
+    saturations: dict = field(default_factory=dict)
 
 
 class Receiver:
@@ -226,7 +230,8 @@ class Receiver:
         self.pending = False
         self.commits = sorted(commits, key=lambda c: c[0])
         self.overrun = overrun or {}
-        self.branches = [Branch(b) for b in range(4)]
+        self.result = Result()
+        self.branches = [Branch(b, self.result.saturations) for b in range(4)]
         self.state = SEARCH if config.run else IDLE
         self.t = None
         self.frame_count = 0
@@ -251,7 +256,6 @@ class Receiver:
         self.windows = []
         self.slot = 0
         self.frame_zero = []
-        self.result = Result()
 
     # frame control
 
@@ -370,7 +374,7 @@ class Receiver:
         elif kind == GUARD:
             g_re = g_im = 0
             for b in enabled:
-                gr, gi = Branch.guard(y[b][0], y[b][1])
+                gr, gi = self.branches[b].guard(y[b][0], y[b][1])
                 g_re += gr
                 g_im += gi
             angle = self.estimate(symbol + 2, "guard", g_re, g_im)
@@ -387,7 +391,8 @@ class Receiver:
     def combine(self, wc):
         s_re = sum(w[0] for w in wc)
         s_im = sum(w[1] for w in wc)
-        return sat(rnd(s_re, 2), 16), sat(rnd(s_im, 2), 16)
+        tally = self.result.saturations
+        return sat(rnd(s_re, 2), 16, tally, "combiner"), sat(rnd(s_im, 2), 16, tally, "combiner")
 
     def demodulate(self, wc, count, symbol):
         c_re, c_im = self.combine(wc)
@@ -396,8 +401,8 @@ class Receiver:
         z_re = c_re * p_re + c_im * p_im
         z_im = c_im * p_re - c_re * p_im
         shift = self.shadow.shift
-        u = sat(rnd(z_re, shift), 8)
-        v = sat(rnd(z_im, shift), 8)
+        u = sat(rnd(z_re, shift), 8, self.result.saturations, "soft")
+        v = sat(rnd(z_im, shift), 8, self.result.saturations, "soft")
         zero = POSITIONS[:count] >= self.valid_positions
         u[zero] = 0
         v[zero] = 0
@@ -499,8 +504,18 @@ class Receiver:
                     c, s = fx.cos_sin(phase >> 13)
                     x_re = re[b, n:end]
                     x_im = im[b, n:end]
-                    self.window["y"][b][0].append(rnd(x_re * c + x_im * s, 12))
-                    self.window["y"][b][1].append(rnd(x_im * c - x_re * s, 12))
+                    y_re = rnd(x_re * c + x_im * s, 12)
+                    y_im = rnd(x_im * c - x_re * s, 12)
+                    self.window["y"][b][0].append(y_re)
+                    self.window["y"][b][1].append(y_im)
+
+                    # count enabled samples at the port limits, and rotator results beyond 16 bits
+                    if self.shadow.mask >> b & 1:
+                        tally = self.result.saturations
+                        key = "samples_" + WINDOW_NAMES[self.window["info"][2]]
+                        parts = np.concatenate((x_re, x_im))
+                        tally[key] = tally.get(key, 0) + int(np.count_nonzero((parts == -2048) | (parts == 2047)))
+                        fx.count_beyond(np.concatenate((y_re, y_im)), 16, tally, "rotator")
                 self.phi[b] = (self.phi[b] + w * length) & 0xFFFFFF
             last = end - 1
             self.slot = last
