@@ -83,6 +83,7 @@
       "+test=sink +seed=3",
       "+test=axi_regs",
       "+test=prs_freq",
+      "+test=full_scale",
       "+test=scan_mode"
     ],
     "timescale": "1ns/1ps"

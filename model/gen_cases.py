@@ -18,6 +18,7 @@ CASES = ROOT / "tests" / "cases"
 
 LEAD_IN = 640
 LEVEL = 640.0
+FULL_SCALE_LEVEL = 4096.0
 SNR_DB = 15.0
 HZ_PER_UNIT = tx.SAMPLE_RATE / 2 ** 24
 CTRL_RUN = 0x001
@@ -118,6 +119,19 @@ def write_case(case, root=CASES):
         "".join(f"{offset:02x}{registers[offset] & 0xFFFFFFFF:08x}\n" for offset, _ in CHECKS))
     (folder / "mask.hex").write_text("".join(f"{mask:08x}\n" for _, mask in CHECKS))
 
+    # write the limit counts of a case that must reach some of them
+    if "required" in case:
+        (folder / "saturations.txt").write_text(saturation_lines(case))
+
+
+def saturation_lines(case):
+    """One line a limit, `name count required`, the transform stages first."""
+    counts = case["result"].saturations
+    names = [f"{kind}_{stage}" for kind in ("forward", "inverse") for stage in range(fx.STAGES)]
+    names += ["rotator", "phase_reference", "weighting", "readout", "combiner", "soft", "guard",
+              "samples_prs", "samples_guard", "samples_data"]
+    return "".join(f"{name} {counts.get(name, 0)} {int(name in case['required'])}\n" for name in names)
+
 
 def summary(case):
     result = case["result"]
@@ -159,6 +173,24 @@ def gi_acq():
     channel = tx.Channel(slots=0, level=LEVEL, snr_db=SNR_DB, frequency=150.0, seed=16,
                          delays=(2.5, 6.5, 4.25, 9.5), phases=(-0.7, 1.9, 0.3, -2.6))
     return build("gi_acq", config, channel, first_frame(rng, 6), 3)
+
+
+def full_scale():
+    """gi_branch3 at 6.4 times the level, clipped at the port limits on I and Q."""
+    rng = np.random.default_rng(18)
+    config = rx.Config(ctrl=CTRL_RUN | CTRL_MASK_HIGH | CTRL_ACQ_GI | CTRL_TRACK)
+    channel = tx.Channel(slots=0, level=FULL_SCALE_LEVEL, snr_db=SNR_DB, frequency=-120.0, seed=18,
+                         delays=(3.0, 5.0, 2.0, 6.25), phases=(0.2, -0.8, 1.4, 2.3))
+    symbols = short_frame(rng, 6)
+    channel.slots = symbols[-1].start + tx.SYMBOL_LENGTH
+    zero = frame_offset(config, channel, symbols)[0]
+
+    # end 64 slots after the update at the start of symbol 4
+    channel.slots = zero + rx.symbol_start(4) + 64
+    re, im, valid = tx.receive(symbols, channel)
+    result = rx.Receiver(config).run(re, im, valid)
+    return dict(name="full_scale", config=config, channel=channel, re=re, im=im, valid=valid,
+                result=result, offset=zero, required=("samples_prs", "samples_guard"))
 
 
 def gi_branch3():
@@ -375,6 +407,7 @@ GENERATORS = {
     "freq_offset": freq_offset,
     "gi_acq": gi_acq,
     "gi_branch3": gi_branch3,
+    "full_scale": full_scale,
     "missed_strobe": missed_strobe,
     "window_move": window_move,
     "prs_freq": prs_freq,
@@ -395,6 +428,8 @@ def main():
         case = GENERATORS[name]()
         write_case(case)
         print(summary(case), flush=True)
+        if "required" in case:
+            print(saturation_lines(case), end="", flush=True)
 
 
 if __name__ == "__main__":

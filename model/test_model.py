@@ -176,8 +176,8 @@ def test_receiver_decodes_a_short_frame():
     assert result.registers[0x18] & 0xF == rx.ACQ << 1
 
 
-@pytest.mark.parametrize("name", ["workload", "gi_acq", "gi_branch3", "missed_strobe", "freq_offset", "prs_freq",
-                                  "readout_limit"])
+@pytest.mark.parametrize("name", ["workload", "gi_acq", "gi_branch3", "full_scale", "missed_strobe", "freq_offset",
+                                  "prs_freq", "readout_limit"])
 def test_committed_case_matches_generator(name, tmp_path):
     case = gen_cases.GENERATORS[name]()
     gen_cases.write_case(case, tmp_path)
@@ -260,3 +260,40 @@ def test_gi_acq_shared_peak_rests_on_low_tap_bits(monkeypatch):
     registers = rx.Receiver(case["config"]).run(case["re"], case["im"], case["valid"]).registers
     assert case["result"].registers[0x20] & 0x7FF == 35
     assert registers[0x20] & 0x7FF == 36
+
+
+def test_full_scale_case_reaches_its_limits():
+    case = gen_cases.full_scale()
+    counts = case["result"].saturations
+    print(gen_cases.saturation_lines(case), end="")
+    for name in case["required"]:
+        assert counts.get(name, 0) > 0, f"full_scale never reaches {name}"
+
+
+def test_transform_stays_below_its_limits_for_any_samples():
+    # Turned 12-bit samples stay within 23,170 in magnitude, and no butterfly
+    # stage grows a magnitude, so no stage of either transform can saturate.
+    rng = np.random.default_rng(3)
+    n = np.arange(2048)
+    records = [(rng.choice([-2048, 2047], 2048), rng.choice([-2048, 2047], 2048)) for _ in range(40)]
+    corners = rng.choice([-2048, 2047], 1024)
+    records.append((np.concatenate((corners, -corners - 1)), np.concatenate((corners, -corners - 1))))
+    for k in (0, 5, 256):
+        turn = 2 * np.pi * k * n / 2048
+        records.append((np.clip(np.round(2900 * np.cos(turn)), -2048, 2047),
+                        np.clip(np.round(2900 * np.sin(turn)), -2048, 2047)))
+    tally = {}
+    largest = 0
+    for x_re, x_im in records:
+        for phase in (0, 100, 256):
+            c, s = fx.cos_sin(np.full(2048, phase))
+            y_re = fx.rnd(np.asarray(x_re, dtype=np.int64) * c + np.asarray(x_im, dtype=np.int64) * s, 12)
+            y_im = fx.rnd(np.asarray(x_im, dtype=np.int64) * c - np.asarray(x_re, dtype=np.int64) * s, 12)
+            largest = max(largest, int(np.max(np.abs(y_re))), int(np.max(np.abs(y_im))))
+            branch = rx.Branch(3, tally)
+            branch.prs(y_re, y_im, 32, 0)
+            branch.data(y_re, y_im, 1536)
+    assert largest == 23170
+    stages = {key: count for key, count in tally.items() if key.startswith(("forward", "inverse"))}
+    assert len(stages) == 22 and sum(stages.values()) == 0
+    assert tally["weighting"] > 0

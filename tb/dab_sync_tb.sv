@@ -752,6 +752,39 @@ module dab_sync_tb;
     return 1'b1;
   endfunction
 
+  // Print the model's limit counts of a case, and fail where a limit that the
+  // case must reach has a count of zero.
+  task automatic check_saturations(input string path);
+    int handle;
+    int fields;
+    int lines;
+    string name;
+    int count;
+    int required;
+    handle = $fopen(path, "r");
+    lines = 0;
+    while (!$feof(handle)) begin
+      fields = $fscanf(handle, "%s %d %d\n", name, count, required);
+      if (fields <= 0)
+        break;
+      if (fields != 3) begin
+        report_error($sformatf("%s: line %0d unreadable", path, lines + 1));
+        break;
+      end
+      lines++;
+      if (required == 0) begin
+        $display("limit %s: %0d in the model", name, count);
+      end else begin
+        $display("limit %s: %0d in the model, required", name, count);
+        if (count == 0)
+          report_error($sformatf("the case never reaches the limit %s", name));
+      end
+    end
+    $fclose(handle);
+    if (lines == 0)
+      report_error({path, " has no limit"});
+  endtask
+
   // load the vectors of one case
   task automatic load_case();
     string path;
@@ -794,6 +827,9 @@ module dab_sync_tb;
     path = {case_dir, "/mask.hex"};
     if (file_exists(path))
       $readmemh(path, mask_mem);
+    path = {case_dir, "/saturations.txt"};
+    if (file_exists(path))
+      check_saturations(path);
 
     // count the lines
     for (int n = 0; n < 4; n++)
@@ -1870,7 +1906,8 @@ module dab_sync_tb;
       "resets": test_resets();
       "axi_regs": test_axi_regs();
       "scan_mode": test_scan_mode();
-      "freq_offset", "gi_acq", "gi_branch3", "missed_strobe", "window_move", "prs_freq", "readout_limit":
+      "freq_offset", "gi_acq", "gi_branch3", "full_scale", "missed_strobe", "window_move", "prs_freq",
+      "readout_limit":
         test_case_only();
       default: report_error({"unknown test ", test_name});
     endcase
