@@ -3,8 +3,9 @@
 REGRESS = $(BUILD)/regress
 REGRESS_JOBS = 4
 
-# Testbench cases that sign-off's 40 s budget leaves out, and the model's
-# long runs, longest first
+# Testbench cases that sign-off's runs leave out, and the model's long runs,
+# longest first. window_move is too long for the 40 s budget, and the runs
+# take gi_branch3 only at full scale (full_scale).
 REGRESS_BENCH_RUNS = window_move gi_branch3
 REGRESS_PULL_IN_RUNS = doppler gi150 plus60 minus90
 REGRESS_RUNS = $(REGRESS_BENCH_RUNS) window_move_vectors $(addprefix pull_in_,$(REGRESS_PULL_IN_RUNS))
