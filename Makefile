@@ -58,6 +58,15 @@ test-bench: test-bench-dab_branch test-bench-dab_sync
 test-bench-dab_branch test-bench-dab_sync: test-bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_$*
 
+# Wall time of each bench run, one at a time on an idle machine, from the
+# commands of the function runs above
+.PHONY: bench-times
+bench-times: test-bench
+	for level in dab_branch dab_sync; do \
+	  python3 scripts/time_bench.py --level $$level --bench $(BUILD)/signoff/function_$$level/bench \
+	    --csv $(BUILD)/signoff/bench_times_$$level.csv || exit 1; \
+	done
+
 # Layout pictures of both levels, for the documents, from the routed DEF
 # where the level is routed and from the placed one before
 PICTURE_LEFS_dab_branch = $(CHECK_LEFS)
