@@ -31,16 +31,22 @@ SCRIPTS_dab_sync = $(wildcard flow/scripts/*_top.tcl) flow/scripts/partition_str
 SYNTH_INPUTS = $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl
 FLOORPLAN_INPUTS = $(call NETLIST,$(1)) $(SDC_$(1)) flow/common.mk flow/$(1)/config.mk \
   $(addprefix flow/scripts/,tracks.tcl routing_layers.tcl cut_rows.tcl check_supplies.tcl scan_swap.tcl) \
-  $(SCRIPTS_$(1))
-PLACE_INPUTS = $(BUILD)/$(1)/floorplan.hash $(addprefix flow/scripts/,padding.tcl scan_stitch.tcl sram_outputs.tcl check_supplies.tcl)
+  $(SCRIPTS_$(1)) $(LAYOUT_COMMANDS)
+PLACE_INPUTS = $(BUILD)/$(1)/floorplan.hash $(addprefix flow/scripts/,padding.tcl scan_stitch.tcl sram_outputs.tcl check_supplies.tcl) \
+  $(LAYOUT_COMMANDS)
 CTS_INPUTS = $(BUILD)/$(1)/place.hash flow/route.mk $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(addprefix flow/scripts/,padding.tcl post_cts.tcl balance_clocks.tcl)
-GRT_INPUTS = $(BUILD)/$(1)/cts.hash $(addprefix flow/scripts/,pre_global_route.tcl routing_layers.tcl partition_antennas.tcl upper_clock_nets.tcl)
-ROUTE_INPUTS = $(BUILD)/$(1)/grt.hash flow/scripts/post_detail_route.tcl
+GRT_INPUTS = $(BUILD)/$(1)/cts.hash $(addprefix flow/scripts/,pre_global_route.tcl routing_layers.tcl partition_antennas.tcl upper_clock_nets.tcl) \
+  $(LAYOUT_COMMANDS)
+ROUTE_INPUTS = $(BUILD)/$(1)/grt.hash flow/scripts/post_detail_route.tcl $(LAYOUT_COMMANDS)
 
 # Run the flow's stages of one call in order, also under a parallel make,
-# because a later stage reads what the one before writes
+# because a later stage reads what the one before writes. The flow sources
+# PLATFORM_TCL before it loads a design, so every stage and its hooks have
+# the laypnr commands of layout.tcl. A script run on its own sources it.
+LAYOUT_COMMANDS = tools/layout.tcl
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(BUILD)/$(1) OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=/bin/false BRANCH_VIEW_DIR=$(BRANCH_RESULTS)
+  WORK_HOME=$(BUILD)/$(1) OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=/bin/false BRANCH_VIEW_DIR=$(BRANCH_RESULTS) \
+  PLATFORM_TCL=$(CURDIR)/$(LAYOUT_COMMANDS)
 
 # Rewrite a stage's hash only when the content of its inputs changes, so that
 # make reruns a stage for a changed input and never for a new date alone
