@@ -23,6 +23,6 @@ if {$open_pins > 0} {
 # Check the grid alone until the cells are placed on it
 set stage_option [expr {$placed ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
-  check_power_grid -net $net -fed_at_ports {*}$stage_option
+  check_supply_grid $net {*}$stage_option
 }
 puts "Supplies connected"

@@ -13,6 +13,6 @@ foreach name $::upper_clock_nets {
     odb::dbWire_destroy $wire
   }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1 \
-  -first_nets $::upper_clock_nets
+detailed_route_first $::upper_clock_nets -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -or_seed $::env(OR_SEED) -verbose 1
 puts "Routed [llength $::upper_clock_nets] clock nets above the leaf level again"

@@ -1,5 +1,8 @@
 # Stage report
 
+# Load the layout tool's own commands
+source $::env(PLATFORM_TCL)
+
 # Time a saved stage at the slow corner against the level's own constraints
 # and write the figures that the run table keeps.
 set results $::env(RESULTS_DIR)
@@ -26,7 +29,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Take the wires from the latest stage that has them
 switch -glob $stage {
   5_1_* { estimate_parasitics -global_routing }
-  5_* - 6_* { extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES) }
+  5_* - 6_* { extract_routed $::env(RCX_RULES) }
   default { estimate_parasitics -placement }
 }
 
