@@ -15,8 +15,8 @@ export ADDITIONAL_TYP_LIBS += $(BRANCH_VIEW_DIR)/dab_branch_typ.lib
 export ADDITIONAL_GDS += $(BRANCH_VIEW_DIR)/dab_branch.gds
 
 # Outline: two partitions and the vertical arm across, two partitions and
-# the band up. The rows fill the die, and the Metal5 tracks lie half a track
-# off the rows.
+# the band up. The core is the die, and the Metal5 tracks lie half a track
+# off the rows. The floorplan then takes the rows off the die edges.
 export PARTITION_WIDTH = 1266.24
 export PARTITION_HEIGHT = 1141.56
 export ARM_WIDTH = 120.0
