@@ -25,15 +25,30 @@ foreach name $::env(CONSTANT_PORT_BUFFERS) {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "${name}_port_buffer"]
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm X] connect $buffered
-  # Hold it on the first legal site at its pin. The registers and buffers
-  # of the neighbouring ports crowd the pin row, and a legalizer that moved
-  # this buffer 19 um away and three rows up left its output a 1.07 um
-  # Metal3 jog below the first Metal4 via (run r14).
+  # Hold it on the first legal site at its pin, in the row nearest the pin.
+  # The registers and buffers of the neighbouring ports crowd the pin row,
+  # and a legalizer that moved this buffer 19 um away and three rows up left
+  # its output a 1.07 um Metal3 jog below the first Metal4 via (run r14).
   lassign [port_location $block $name] x y
   set site [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
-  set row [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
-  $buffer setLocation [expr {$site * int(round(double($x) / $site))}] [expr {$row * int(double($y) / $row)}]
-  $buffer setOrient R0
+  set x [expr {$site * int(round(double($x) / $site))}]
+  set nearest ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $x || [$box xMax] < $x + [[$buffer getMaster] getWidth]} {
+      continue
+    }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $row
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no row holds the buffer of port $name"
+  }
+  $buffer setOrient [$nearest getOrient]
+  $buffer setLocation $x [[$nearest getBBox] yMin]
   $buffer setPlacementStatus FIRM
   $buffer setDoNotTouch 1
   puts "Buffered port $name for [llength $loads] loads"
