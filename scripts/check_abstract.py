@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Check of the top's LEF abstract against its routed DEF."""
+"""Check of both levels' LEF abstracts and GDS against their routed DEF."""
 
 import argparse
 import collections
 import re
 import sys
 from pathlib import Path
+
+import klayout.db as kdb
 
 from layout_text import Unreadable, layer_rects
 from check_yield import net_blocks, oriented, read_def, read_lef, routing
@@ -112,29 +114,137 @@ def placed(box, component, size):
     return (x + x1, y + y1, x + x2, y + y2)
 
 
-# Obstructions and pin shapes against the die
-def check_outline(abstract, die):
+def beyond(rect, width, height):
+    return rect[0] < -EPSILON or rect[1] < -EPSILON or rect[2] > width + EPSILON or rect[3] > height + EPSILON
+
+
+# Obstructions and pin shapes of an abstract against the die
+def check_outline(name, abstract, die):
     failures = 0
     width, height = die[2] - die[0], die[3] - die[1]
     failures += report(abs(abstract["size"][0] - width) < EPSILON and abs(abstract["size"][1] - height) < EPSILON
                        and abstract["origin"] == (0.0, 0.0),
-                       f"the abstract's size {abstract['size'][0]} x {abstract['size'][1]} um at origin "
+                       f"{name}: the abstract's size {abstract['size'][0]} x {abstract['size'][1]} um at origin "
                        f"{abstract['origin']} matches the die, {width:.2f} x {height:.2f} um")
-    outline = (0.0, 0.0, width, height)
     outside = [(layer, rect) for layer, rects in abstract["obstructions"].items() for rect in rects
-               if rect[0] < -EPSILON or rect[1] < -EPSILON or rect[2] > width + EPSILON or rect[3] > height + EPSILON]
+               if beyond(rect, width, height)]
     for layer, rect in outside[:20]:
         print(f"      obstruction on {layer} at {rect} reaches outside the die")
     count = sum(len(rects) for rects in abstract["obstructions"].values())
-    failures += report(not outside, f"{count} obstruction rectangles lie within the die ({len(outside)} outside)")
-    for pin, rects_by_layer in sorted(abstract["pins"].items()):
-        for layer, rects in rects_by_layer.items():
-            for rect in rects:
-                if rect[0] < -EPSILON or rect[1] < -EPSILON or rect[2] > width + EPSILON or rect[3] > height + EPSILON:
-                    print(f"      note: a {layer} shape of pin {pin} at {rect} reaches beyond the die")
-    for layer in WHOLE_LAYERS:
-        failures += report(covered(outline, abstract["obstructions"].get(layer, [])),
-                           f"{layer} is blocked over the whole die")
+    failures += report(not outside, f"{name}: {count} obstruction rectangles lie within the die ({len(outside)} outside)")
+    outside = [(pin, layer, rect) for pin, rects_by_layer in sorted(abstract["pins"].items())
+               for layer, rects in rects_by_layer.items() for rect in rects if beyond(rect, width, height)]
+    for pin, layer, rect in outside[:20]:
+        print(f"      {layer} shape of pin {pin} at {rect} reaches outside the die")
+    count = sum(len(rects) for rects_by_layer in abstract["pins"].values() for rects in rects_by_layer.values())
+    failures += report(not outside, f"{name}: {count} pin shapes lie within the die ({len(outside)} outside)")
+    return failures
+
+
+# Obstructions of the top over the whole die
+def check_whole_layers(abstract):
+    outline = (0.0, 0.0) + abstract["size"]
+    return sum(report(covered(outline, abstract["obstructions"].get(layer, [])), f"{layer} is blocked over the whole die")
+               for layer in WHOLE_LAYERS)
+
+
+# Every shape and label of a level's GDS against its die
+def check_gds(path, cell_name, die):
+    layout = kdb.Layout()
+    layout.read(str(path))
+    cell = layout.cell(cell_name)
+    if cell is None:
+        raise Unreadable(f"{path}: no cell {cell_name}")
+    scale = 1 / layout.dbu
+    die_box = kdb.Box(*(round(value * scale) for value in die))
+    frame = kdb.Region(cell.bbox().enlarged(1, 1)) - kdb.Region(die_box)
+    outside = []
+    for index in layout.layer_indexes():
+        shapes = kdb.RecursiveShapeIterator(layout, cell, index, frame, True)
+        for polygon in (kdb.Region(shapes) & frame).merged().each():
+            outside.append((layout.get_info(index), polygon.bbox().to_dtype(layout.dbu)))
+        shapes = kdb.RecursiveShapeIterator(layout, cell, index, frame, True)
+        for text in kdb.Texts(shapes).each():
+            if not die_box.contains(text.position()):
+                outside.append((layout.get_info(index), f"label {text.string}"))
+    for info, where in outside[:20]:
+        print(f"      layer {info} at {where} lies outside the die")
+    by_layer = collections.Counter(str(info) for info, _ in outside)
+    return report(not outside, f"{cell_name}: every shape of {Path(path).name} lies within the die, "
+                  f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, extent {cell.dbbox()} "
+                  f"({len(outside)} outside" + (f", by layer {dict(by_layer)})" if outside else ")"))
+
+
+def touching(one, other):
+    return (one[0] <= other[2] + EPSILON and other[0] <= one[2] + EPSILON
+            and one[1] <= other[3] + EPSILON and other[1] <= one[3] + EPSILON)
+
+
+def pieces(rects):
+    """Groups of rectangles that touch or overlap, each as a list."""
+    parent = list(range(len(rects)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    for one in range(len(rects)):
+        for other in range(one + 1, len(rects)):
+            if touching(rects[one], rects[other]):
+                parent[root(one)] = root(other)
+    groups = collections.defaultdict(list)
+    for index, rect in enumerate(rects):
+        groups[root(index)].append(rect)
+    return list(groups.values())
+
+
+# Supply pin shapes against the straps that the routed DEF draws
+def check_supply_pins(name, abstract, design, vias, widths, strap_pins):
+    """A strap joins the rails below it along its length. The TopMetal1
+    wiring of a net, with the partitions' strap pins at the top, falls into
+    pieces that touch, and a piece with fewer than two TopVia1 joints is no
+    strap. A piece that holds a partition's strap pin is one, because the
+    partition's own check puts that pin on the partition's straps."""
+    failures = 0
+    for net in SUPPLIES:
+        wires, joints = [], []
+        for net_name, block in net_blocks(design["special"]):
+            if net_name == net:
+                for x1, y1, x2, y2, kind in special_shapes(block, design, vias, widths, STRAP_LAYER):
+                    if kind == "wire":
+                        wires.append((x1, y1, x2, y2))
+                    elif kind == "via":
+                        joints.append(((x1 + x2) / 2, (y1 + y2) / 2))
+        if not wires:
+            raise Unreadable(f"{name}: the DEF has no {STRAP_LAYER} wiring of {net}")
+        straps, loose_pieces = [], []
+        partition_pins = set(strap_pins.get(net, []))
+        for piece in pieces(wires + list(partition_pins)):
+            count = sum(1 for x, y in joints if any(rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3] for rect in piece))
+            if count >= 2 or partition_pins.intersection(piece):
+                straps.append(piece)
+            else:
+                loose_pieces.append(piece)
+        for piece in loose_pieces[:20]:
+            x1, y1 = min(rect[0] for rect in piece), min(rect[1] for rect in piece)
+            x2, y2 = max(rect[2] for rect in piece), max(rect[3] for rect in piece)
+            print(f"      {STRAP_LAYER} {net} wiring at ({x1:.2f}, {y1:.2f}) to ({x2:.2f}, {y2:.2f}) has fewer than two joints")
+        carriers = collections.defaultdict(list)
+        carriers[STRAP_LAYER] = [rect for piece in straps for rect in piece]
+        shapes = [(layer, rect) for layer, rects in abstract["pins"].get(net, {}).items() for rect in rects]
+        if not shapes:
+            raise Unreadable(f"{name}: the {net} pin has no shape")
+        index = Bins(carriers[STRAP_LAYER])
+        loose = [(layer, rect) for layer, rect in shapes if layer != STRAP_LAYER or not covered(rect, index.near(rect))]
+        for layer, rect in loose[:20]:
+            print(f"      {layer} shape of pin {net} at ({rect[0]:.2f}, {rect[1]:.2f}) to ({rect[2]:.2f}, {rect[3]:.2f}) "
+                  f"lies on no routed strap")
+        extra = " with the partitions' strap pins" if strap_pins else ""
+        failures += report(not loose, f"{name}: {len(shapes)} {net} pin shapes lie on the {len(straps)} routed "
+                           f"{STRAP_LAYER} straps of {net}{extra} ({len(loose)} off them, "
+                           f"{len(loose_pieces)} {STRAP_LAYER} pieces with fewer than two joints)")
     return failures
 
 
@@ -254,6 +364,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the top's routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, macro and partition LEF")
     parser.add_argument("--track-offset", type=int, required=True, help="first reserved track, in Metal5 tracks from the grid's start")
+    parser.add_argument("--gds", required=True, help="the top's GDS")
+    parser.add_argument("--partition-def", required=True, help="the partition's routed DEF")
+    parser.add_argument("--partition-gds", required=True, help="the partition's GDS")
     args = parser.parse_args()
 
     failures = 0
@@ -271,10 +384,23 @@ def main():
         partitions = [placed((0.0, 0.0) + partition["size"], entry, partition["size"])
                       for entry in design["components"].values() if entry[0] == PARTITION]
         print(f"      die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {len(partitions)} partitions")
-        failures += check_outline(abstract, die)
+        failures += check_outline(TOP, abstract, die)
+        failures += check_whole_layers(abstract)
+        failures += check_gds(args.gds, TOP, die)
+        strap_pins = {net: [placed(strap, entry, partition["size"])
+                            for entry in design["components"].values() if entry[0] == PARTITION
+                            for strap in partition["pins"].get(net, {}).get(STRAP_LAYER, [])] for net in SUPPLIES}
+        failures += check_supply_pins(TOP, abstract, design, vias, widths, strap_pins)
         failures += check_straps(abstract, partition, design, vias, widths)
         failures += check_metal5_blocked(abstract, design, macros, vias, widths, die, partitions)
         failures += check_tracks(abstract, design, widths, die, partitions, args.track_offset)
+
+        print(f"      reading {args.partition_def}")
+        partition_design = read_def(args.partition_def)
+        partition_die = partition_design["die"]
+        failures += check_outline(PARTITION, partition, partition_die)
+        failures += check_gds(args.partition_gds, PARTITION, partition_die)
+        failures += check_supply_pins(PARTITION, partition, partition_design, vias, widths, {})
     except (Unreadable, OSError, ValueError, IndexError, KeyError, AttributeError) as error:
         print(f"FAIL  {error}")
         print("ABSTRACT FAIL: the abstract could not be checked")

@@ -45,6 +45,34 @@ def metal1_below_die(text):
     return text[:shape.start()] + f"RECT  {shape.group(1)} -0.63 {shape.group(3)} {shape.group(4)} ;" + text[shape.end():]
 
 
+def first_strap(text, pin):
+    """The first TopMetal1 shape of a supply pin."""
+    body = re.search(rf"^  PIN {pin}\n.*?^  END {pin}", text, re.S | re.M)
+    shape = re.compile(r"^(\s*)RECT  (\S+) (\S+) (\S+) (\S+) ;", re.M).search(text, text.index("LAYER TopMetal1 ;", body.start()))
+    if not shape or shape.start() > body.end():
+        raise SystemExit(f"the {pin} pin has no TopMetal1 shape")
+    return shape
+
+
+def loose_supply_box(text):
+    """Add a VSS box of 4 x 8.82 um on the south edge, 24 um beside the first
+    VSS strap, where no strap runs, as the grid of release 1.0 left one."""
+    shape = first_strap(text, "VSS")
+    x = float(shape.group(2)) + 24.0
+    print(f"Added a VSS box at x = {x:g} to {x + 4:g}, y = 0 to 8.82")
+    return text[:shape.start()] + f"{shape.group(1)}RECT  {x:g} 0 {x + 4:g} 8.82 ;\n" + text[shape.start():]
+
+
+def strap_above_die(text, size):
+    """Reach the first VDD strap 0.63 um above the die, as the straps of
+    release 1.0 did."""
+    shape = first_strap(text, "VDD")
+    top = round(float(size[1]) + 0.63, 2)
+    print(f"Moved the upper end of the VDD shape at x = {shape.group(2)} from y = {shape.group(5)} to {top:g}")
+    return (text[:shape.start()] + f"{shape.group(1)}RECT  {shape.group(2)} {shape.group(3)} {shape.group(4)} {top:g} ;"
+            + text[shape.end():])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--abstract", required=True)
@@ -56,7 +84,9 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     for name, fault in (("whole_metal5", lambda: whole_metal5(text, size)), ("short_strap", lambda: short_strap(text)),
-                        ("metal1_below_die", lambda: metal1_below_die(text))):
+                        ("metal1_below_die", lambda: metal1_below_die(text)),
+                        ("loose_supply_box", lambda: loose_supply_box(text)),
+                        ("strap_above_die", lambda: strap_above_die(text, size))):
         faulty = fault()
         if faulty == text:
             raise SystemExit(f"the {name} fault changed nothing")
