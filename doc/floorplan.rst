@@ -142,6 +142,12 @@ The band spans y = 1,141.56 to 1,512.00 and the vertical arm x = 1,266.24
 to 1,386.24 (measured outline). The combiner sits at the centre, where the
 four partition pin groups meet.
 
+The top's core is its die, but its rows stop one site (0.48 um) short of the
+west and east edges and one row short of the south and north edges. A cell's
+N-well reaches 0.24 um past its outline and its rails 0.22 um, so a row on
+the die edge would put cells, grid rails and the strap vias on them outside
+the block.
+
 A single row of the three previous-symbol banks east of the combiner does
 not route. The banks obstruct Metal1 to Metal4, Metal5 runs across, and
 about 350 nets of the top need to cross the band from north to south (design

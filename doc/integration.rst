@@ -31,9 +31,9 @@ Place the block in R0, so that the sample pins face west, the soft-bit pins
 face east toward the channel decoder and the AXI, clock and scan pins face
 south. Every coordinate in this guide is taken from the block's origin in R0.
 The outline is frozen with the RTL (floorplan plan, section Measured outline).
-The layout reaches beyond the outline by up to 0.24 um at the west and east
-edges and by up to 0.63 um at the south and north edges, where the TopMetal1
-straps end (run r19), so keep that much clear around the block.
+Every shape of the GDS and the LEF view of both levels lies within its
+outline (abstract check, run r20), so you can abut the block with its
+neighbours.
 
 Partitions
 ----------
@@ -107,12 +107,11 @@ top. ``make power-sources`` writes the feed points from the routed top, with
 the pitch and first offsets set in the Makefile.
 
 The LEF view shows every TopMetal1 strap of the block as a shape of its
-supply pin, the partitions' straps included: 40 VDD and 38 VSS shapes on
-TopMetal1 (run r19). Connect at every crossing, because the sign-off figures
+supply pin, the partitions' straps included: 40 VDD and 37 VSS shapes on
+TopMetal1 (run r20). Connect at every crossing, because the sign-off figures
 above assume all of them, and route none of your wires on TopMetal1 over the
-block. The straps reach 0.63 um beyond the die at the south and north edges,
-and one VSS box (4 x 8.82 um at x = 1,276.26 um) lies on the south edge, so
-keep that much clear around the block.
+block. Every supply pin shape lies on a strap of the routed grid, and the
+straps end at the die edge.
 
 Reserved Metal5 tracks
 ----------------------
@@ -388,8 +387,6 @@ What was not checked
 - No chip router has been run over the abstract. The abstract check shows
   every reserved track open, and the read-back check loads the LEF in a
   fresh session, but neither routes a net across the block.
-- The LEF's supply straps reach 0.63 um below and above the die, and one
-  stray VSS box lies at x = 1,276.26 um on the south edge (Supplies).
 - The block's static drop was computed for the TopMetal2 pattern above only.
   Your grid's own drop is not included.
 - Scan capture (``scan_mode`` at 1, ``scan_en`` at 0) is not a timed mode of
