@@ -117,11 +117,11 @@ Mutant Output that would show it  Why no run reaches it
 ====== ========================== ==============================================
 5      ``sb_data``, PEAK_PWR3     The negative limit of branch 3's butterfly is
                                   reached only by a stage result below -32,768.
-                                  The transform halves at every stage, so that
-                                  needs a first-stage difference beyond 65,536,
-                                  both parts of two samples near opposite full
-                                  scale at a matching twiddle, which the cases'
-                                  samples at about 640 rms do not give.
+                                  This run took it for a first-stage difference
+                                  of two samples near opposite full scale. Run
+                                  r21 corrects that: the rotator bounds every
+                                  sample to 23,170 and no stage grows its
+                                  inputs, so no input reaches the limit.
 6      LOOP                       With branch 3 seen from the guard window's
                                   start, the guard sum is taken before branch
                                   3's correlation. Every listed guard
@@ -159,5 +159,8 @@ Not checked
   checks and the ``sink`` run passed from all-ones and random starts in RTL
   simulation.
 - ``window_move`` was not run with this bench.
-- The top stays at 24 of 30. Mutants 5, 9, 13, 14 and 20 need inputs that the
-  interface does not allow, and mutant 6 needs ``gi_branch3``.
+- The top stays at 24 of 30, and mutant 6 needs ``gi_branch3``. This record
+  said that mutants 5, 9, 13, 14 and 20 need inputs that the interface does
+  not allow. Run r21 gives the cause of each instead: no input reaches
+  mutant 5's limit, two proofs show mutant 9 harmless, and mutant 13 would
+  need an impulse result that the phase reference's cycle budget rules out.

@@ -76,3 +76,4 @@ r20,dab_sync,3_place,0.000,0.000,0.059,not routed,not routed,436521,0.429,r20_ou
 r20,dab_sync,4_cts,0.000,0.000,0.150,not routed,not routed,449077,0.441,r20_outline.rst
 r20,dab_sync,5_1_grt,0.000,0.000,0.124,0,not routed,456372,0.449,r20_outline.rst
 r20,dab_sync,6_final,0.000,0.000,0.077,0,0,456372,0.449,r20_outline.rst
+r21,dab_sync,bench,,,,,,,,r21_full_scale.rst
