@@ -193,6 +193,18 @@ def full_scale():
                 result=result, offset=zero, required=("samples_prs", "samples_guard"))
 
 
+def full_scale_data():
+    """Four branches at 6.4 times the level, clipped at the port limits, through data symbol 2."""
+    rng = np.random.default_rng(19)
+    config = rx.Config(ctrl=CTRL_RUN | CTRL_MASK_ALL | CTRL_TRACK, soft=16)
+    channel = tx.Channel(slots=0, level=FULL_SCALE_LEVEL, snr_db=SNR_DB, frequency=40.0, seed=19,
+                         delays=(4.0, 6.5, 2.25, 8.0), phases=(1.1, -0.6, 2.5, -1.9))
+    symbols = short_frame(rng, 5)
+    case = build("full_scale_data", config, channel, symbols, 2)
+    case["required"] = ("samples_prs", "samples_data", "weighting", "soft")
+    return case
+
+
 def gi_branch3():
     """Guard acquisition with branch 3 alone and a null symbol of 21 blocks."""
     rng = np.random.default_rng(18)
@@ -408,6 +420,7 @@ GENERATORS = {
     "gi_acq": gi_acq,
     "gi_branch3": gi_branch3,
     "full_scale": full_scale,
+    "full_scale_data": full_scale_data,
     "missed_strobe": missed_strobe,
     "window_move": window_move,
     "prs_freq": prs_freq,

@@ -176,8 +176,8 @@ def test_receiver_decodes_a_short_frame():
     assert result.registers[0x18] & 0xF == rx.ACQ << 1
 
 
-@pytest.mark.parametrize("name", ["workload", "gi_acq", "gi_branch3", "full_scale", "missed_strobe", "freq_offset",
-                                  "prs_freq", "readout_limit"])
+@pytest.mark.parametrize("name", ["workload", "gi_acq", "gi_branch3", "full_scale", "full_scale_data", "missed_strobe",
+                                  "freq_offset", "prs_freq", "readout_limit"])
 def test_committed_case_matches_generator(name, tmp_path):
     case = gen_cases.GENERATORS[name]()
     gen_cases.write_case(case, tmp_path)
@@ -262,12 +262,25 @@ def test_gi_acq_shared_peak_rests_on_low_tap_bits(monkeypatch):
     assert registers[0x20] & 0x7FF == 36
 
 
-def test_full_scale_case_reaches_its_limits():
-    case = gen_cases.full_scale()
+@pytest.mark.parametrize("name", ["full_scale", "full_scale_data"])
+def test_full_scale_case_reaches_its_limits(name):
+    case = gen_cases.GENERATORS[name]()
     counts = case["result"].saturations
     print(gen_cases.saturation_lines(case), end="")
-    for name in case["required"]:
-        assert counts.get(name, 0) > 0, f"full_scale never reaches {name}"
+    for limit in case["required"]:
+        assert counts.get(limit, 0) > 0, f"{name} never reaches {limit}"
+
+
+def test_combiner_never_limits_four_readouts():
+    # Four 16-bit readouts summed and rounded by 2 bits always fit 16 bits.
+    tally = {}
+    receiver = rx.Receiver(rx.Config(ctrl=0x2F1))
+    receiver.result.saturations = tally
+    for value in (32767, -32768):
+        part = np.full(4, value, dtype=np.int64)
+        c_re, c_im = receiver.combine([(part, part)] * 4)
+        assert list(c_re) == [value] * 4 and list(c_im) == [value] * 4
+    assert tally.get("combiner", 0) == 0
 
 
 def test_transform_stays_below_its_limits_for_any_samples():
