@@ -4,11 +4,14 @@ REGRESS = $(BUILD)/regress
 REGRESS_JOBS = 4
 
 # Testbench cases that sign-off's runs leave out, and the model's long runs,
-# longest first. window_move is too long for the 40 s budget, and the runs
-# take gi_branch3 only at full scale (full_scale).
+# longest first. window_move is too long for the 40 s budget, the runs take
+# gi_branch3 only at full scale (full_scale), and full_scale_data clips all
+# four branches through two data symbols.
 REGRESS_BENCH_RUNS = window_move gi_branch3
+REGRESS_CASE_RUNS = full_scale_data
 REGRESS_PULL_IN_RUNS = doppler gi150 plus60 minus90
-REGRESS_RUNS = $(REGRESS_BENCH_RUNS) window_move_vectors $(addprefix pull_in_,$(REGRESS_PULL_IN_RUNS))
+REGRESS_RUNS = $(REGRESS_BENCH_RUNS) $(REGRESS_CASE_RUNS) window_move_vectors \
+  $(addprefix pull_in_,$(REGRESS_PULL_IN_RUNS))
 
 # Sources and first clock as sign-off reads them from design.json, with the
 # kit's cell and SRAM models
@@ -54,6 +57,16 @@ $(REGRESS_BENCH)/obj/bench: $(REGRESS_FILES) design.json mk/regress.mk
 $(addprefix regress-,$(REGRESS_BENCH_RUNS)): regress-%: $(REGRESS_BENCH)/obj/bench
 	$(call REGRESS_RUN,$*) --kind bench -- stdbuf -oL prlimit --stack=1000000000 --core=0 \
 	  $(REGRESS_BENCH)/obj/bench +verilator+seed+1 +test=$* +period_ns=$(REGRESS_PERIOD_NS)
+
+# Run a case that has no test of its own. The testbench runs any case named
+# by +case under a test of its case-only list, so each of these cases takes
+# freq_offset's test with its own vectors.
+REGRESS_CASE_TEST = freq_offset
+
+.PHONY: $(addprefix regress-,$(REGRESS_CASE_RUNS))
+$(addprefix regress-,$(REGRESS_CASE_RUNS)): regress-%: $(REGRESS_BENCH)/obj/bench
+	$(call REGRESS_RUN,$*) --kind bench -- stdbuf -oL prlimit --stack=1000000000 --core=0 \
+	  $(REGRESS_BENCH)/obj/bench +verilator+seed+1 +test=$(REGRESS_CASE_TEST) +case=$* +period_ns=$(REGRESS_PERIOD_NS)
 
 # Regenerate window_move with the model, one thread, and compare it with
 # the committed case, which the model's own tests leave out for its length
