@@ -179,12 +179,34 @@ the close tie that it checks is lost, so it stays as it was.
 ``gi_branch3`` stays in ``make regress`` unchanged, because the bench takes
 its frame only at full scale.
 
+Data symbols at full scale
+--------------------------
+
+A guard acquisition sends no beats, so ``full_scale`` checks no data
+symbol. The long regression now runs ``full_scale_data``: all four branches
+at 4,096 rms, clipped at the port limits, with the null symbol of 21
+blocks, the phase reference and data symbols 1 and 2, ``soft_shift`` 16 and
+a +40 Hz residual (9,559 slots, 3,072 beats, 545,028 cycles, about 4 s).
+Every beat and the eight end registers match the model (LOOP 110, ``s`` = 5,
+``D`` = -27). It requires the limits it reaches: 5,650 of 16,384 sample
+parts in the PRS window, 12,967 of 32,768 in the data windows, 93 weights
+and 400 of 6,144 soft values. A flipped soft beat, a readout count marked
+required and an edited register each failed it once.
+
+Two limits stay unreached. A readout at its 16-bit limit needs a carrier of
+about 2,900 against a weight at the 10-bit limit, but a record spread over
+1,536 carriers has at most about 590 rms a carrier even with every sample
+at a port limit (this case's largest readout is 7,404). At 8,192 rms the
+null symbol is no longer found. The combiner cannot limit at all, because
+four 16-bit readouts summed and rounded by two bits always fit in 16 bits,
+which a new model test checks. The case runs outside sign-off's bench,
+which it would take from about 26 s to about 30 s.
+
 Not checked
 -----------
 
-- A guard acquisition sends no beats, so ``full_scale`` checks no
-  data-symbol readout, combiner output or soft value at full scale. Its
-  counts there are zero.
+- No run reaches the readout's limit, and the combiner's limit cannot be
+  reached.
 - Mutant 13 has no proof. The argument that leftover work from an earlier
   run cannot delay one branch's impulse result comes from reading the RTL.
 - The proofs read a copy of the top's RTL without its three simulation-time
