@@ -199,8 +199,9 @@ about 2,900 against a weight at the 10-bit limit, but a record spread over
 at a port limit (this case's largest readout is 7,404). At 8,192 rms the
 null symbol is no longer found. The combiner cannot limit at all, because
 four 16-bit readouts summed and rounded by two bits always fit in 16 bits,
-which a new model test checks. The case runs outside sign-off's bench,
-which it would take from about 26 s to about 30 s.
+which a new model test checks. The case came after the inputs of release
+1.1 were fixed, so it runs in the long regression only. In sign-off's bench
+it would take the top from about 26 s to about 30 s.
 
 Not checked
 -----------
