@@ -125,7 +125,27 @@ partition's) and the sign-off slack and electrical checks of the top passed
 on the second build. ``make power-sources`` wrote the same feed points as
 before.
 
-Not run: the whole sign-off of either level, the sign-off DRC and LVS of the
-top, flat timing, current density, antennas and the hand-off read-back. The
-top's DRC, LVS and sign-off figures of the release therefore still come
+The top's sign-off LVS and macro checks (``signoff run --only lvs,macros``)
+compared 163,490 instances, 31,542 nets and 242 ports with no open and no
+short, and the macro views passed. The LVS check still ended in an error on
+one item, because the partition's own sign-off run was not in this build
+folder to show the partition clean inside:
+
+.. code-block:: text
+
+   ERROR lvs          11 of 12 items passed, 1688 s
+           error inside/dab_branch: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The top's sign-off DRC was started but did not finish. The machine ran out
+of memory 35 minutes in, beside other runs, and its main deck was stopped
+(``SIGTERM`` in the N-well rules). In its place the kit's DRC deck ran on
+four 30 um wide clips of the GDS along the edges that changed: the arm's
+south and north ends (x = 1,246 to 1,406 um) and the band's west and east
+ends (y = 1,121 to 1,532 um). Every marker lay within 3 um of a cut edge of
+a clip, where the clip itself cuts shapes, and none lay along the die
+edge. That is no sign-off DRC.
+
+Not run: the whole sign-off of either level, the top's full DRC, flat
+timing, current density, antennas and the hand-off read-back. The top's
+DRC, LVS and other sign-off figures of the release therefore still come
 from run r19 until the release run.
