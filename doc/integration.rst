@@ -8,9 +8,14 @@ one macro. This guide tells you how to place it, feed it, clock it, reset it,
 test it and connect its ports. The ports and registers themselves are
 specified in the interface specification.
 
-Every measured figure below comes from release 1.0, run r19 (RTL of commit
-c70ce62, layout scripts of commit cea75c4), unless its table names another
-run. The partition is signed off. The top is not signed off: its whole
+This guide describes release 1.1, which run r22 built with one
+``make signoff`` from a clean clone of commit 0bceca3. The RTL is frozen at
+commit c70ce62. Since release 1.0 (run r19) the top's rows are kept off the
+die edges (run r20), so the top's cells and wiring moved, while the
+partition's layout is the same as in release 1.0. Every measured figure
+names the run that made it. Figures of the layout come from run r22, and
+figures of the whole sign-off and of the checks that follow it name run r19.
+The partition is signed off. The top is not signed off: its whole
 sign-off ends in SIGNOFF OPEN with the mutant score as the one open item
 (run r19).
 
@@ -20,10 +25,10 @@ Outline and origin
 ============================ ================================ ======
 Item                         Value                            Run
 ============================ ================================ ======
-Die                          2,652.48 x 2,653.56 um           r19
-Origin                       (0, 0) at the south-west corner  r19
-Band (horizontal arm)        y = 1,141.56 to 1,512.00 um      r19
-Vertical arm                 x = 1,266.24 to 1,386.24 um      r19
+Die                          2,652.48 x 2,653.56 um           r22
+Origin                       (0, 0) at the south-west corner  r22
+Band (horizontal arm)        y = 1,141.56 to 1,512.00 um      r22
+Vertical arm                 x = 1,266.24 to 1,386.24 um      r22
 ============================ ================================ ======
 
 The LEF view has its origin at the same corner and declares no symmetry.
@@ -32,8 +37,9 @@ face east toward the channel decoder and the AXI, clock and scan pins face
 south. Every coordinate in this guide is taken from the block's origin in R0.
 The outline is frozen with the RTL (floorplan plan, section Measured outline).
 Every shape of the GDS and the LEF view of both levels lies within its
-outline (abstract check, run r20), so you can abut the block with its
-neighbours.
+outline, so you can abut the block with its neighbours. The abstract check
+(``make check-abstract``, part of ``make handoff``) fails on any shape or
+label outside the die, and it passed on the views of run r22.
 
 Partitions
 ----------
@@ -46,10 +52,10 @@ supply straps lie.
 =============== ====== =========== ==================== ======
 Instance        Corner Orientation Origin (um)          Run
 =============== ====== =========== ==================== ======
-``u_branch0``   NW     R0          (0, 1,512.00)        r19
-``u_branch1``   NE     MY          (1,386.24, 1,512.00) r19
-``u_branch2``   SW     MX          (0, 0)               r19
-``u_branch3``   SE     R180        (1,386.24, 0)        r19
+``u_branch0``   NW     R0          (0, 1,512.00)        r22
+``u_branch1``   NE     MY          (1,386.24, 1,512.00) r22
+``u_branch2``   SW     MX          (0, 0)               r22
+``u_branch3``   SE     R180        (1,386.24, 0)        r22
 =============== ====== =========== ==================== ======
 
 Each partition is 1,266.24 x 1,141.56 um. The origins are those of the
@@ -64,10 +70,10 @@ rest of each edge. The north edge has no pins.
 ===== ========================================== ===== ========== ========================= ======
 Edge  Pins                                       Count Layer      Span (um)                 Run
 ===== ========================================== ===== ========== ========================= ======
-West  ``smp0_*`` (northmost) to ``smp3_*``       100   Metal3     y = 1,408.68 to 1,491.84  r19
-East  ``sb_data``, ``sb_valid``, ``sb_ready``,   19    Metal3     y = 1,186.08 to 1,201.20  r19
+West  ``smp0_*`` (northmost) to ``smp3_*``       100   Metal3     y = 1,408.68 to 1,491.84  r22
+East  ``sb_data``, ``sb_valid``, ``sb_ready``,   19    Metal3     y = 1,186.08 to 1,201.20  r22
       ``sym_strobe``
-South AXI4-Lite, clocks, resets, ``scan_*``      121   Metal2 and x = 1,296.48 to 1,354.08  r19
+South AXI4-Lite, clocks, resets, ``scan_*``      121   Metal2 and x = 1,296.48 to 1,354.08  r22
                                                        Metal4
 ===== ========================================== ===== ========== ========================= ======
 
@@ -88,12 +94,12 @@ these straps. TopMetal2 is yours, and the block draws nothing on it.
 ================================== =========================================== ======
 Item                               Value                                       Run
 ================================== =========================================== ======
-VDD straps (TopMetal1, vertical)   x = 49.44 + 72.96 k um                      r19
-VSS straps (TopMetal1, vertical)   x = 12.96 + 72.96 k um                      r19
-TopMetal2 assumed at sign-off      horizontal, 145.92 um apart for each net,   r19
+VDD straps (TopMetal1, vertical)   x = 49.44 + 72.96 k um                      r22
+VSS straps (TopMetal1, vertical)   x = 12.96 + 72.96 k um                      r22
+TopMetal2 assumed at sign-off      horizontal, 145.92 um apart for each net,   r22
                                    VDD at y = 72.96 + 145.92 k um, VSS at
                                    y = 145.92 + 145.92 k um
-Feed points at sign-off            652 (VDD), 666 (VSS), at every crossing     r19
+Feed points at sign-off            652 (VDD), 666 (VSS), at every crossing     r22
 Static IR drop, top                0.050% (VDD), 0.071% (VSS), limit 1.0%      r19
 Static IR drop, partition          0.097% (VDD), 0.027% (VSS), limit 1.0%,     r19
                                    fed at its TopMetal1 pins
@@ -103,11 +109,12 @@ top feeds it                       ``u_branch0`` the worst
 
 The partition's own figure takes ideal supplies at its TopMetal1 pins. The
 figure of each partition as the top feeds it adds the top's drop at that
-partition's supply terminal (0.006 to 0.022 mV on VDD, 0.014 to 0.021 mV on
-VSS) to the partition's worst drop. The top's analysis joins all pin shapes
-of a partition at that one terminal, so the sum does not show how the top's
-drop varies from strap to strap. With the top's worst drop anywhere on each
-net in its place, the sum is still at most 0.147% (VDD) and 0.097% (VSS).
+partition's supply terminal to the partition's worst drop. In run r19 that
+drop was 0.006 to 0.022 mV on VDD and 0.014 to 0.021 mV on VSS. The top's
+analysis joins all pin shapes of a partition at that one terminal, so the
+sum does not show how the top's drop varies from strap to strap. With the
+top's worst drop anywhere on each net in its place, the sum of run r19 is
+still at most 0.147% (VDD) and 0.097% (VSS).
 No single analysis of both grids together was run.
 
 The block's limit of 2% static drop, shared as 1.0% in the partition and
@@ -119,7 +126,7 @@ the pitch and first offsets set in the Makefile.
 
 The LEF view shows every TopMetal1 strap of the block as a shape of its
 supply pin, the partitions' straps included: 40 VDD and 37 VSS shapes on
-TopMetal1 (run r20). Connect at every crossing, because the sign-off figures
+TopMetal1 (run r22). Connect at every crossing, because the sign-off figures
 above assume all of them, and route none of your wires on TopMetal1 over the
 block. Every supply pin shape lies on a strap of the routed grid, and the
 straps end at the die edge.
@@ -133,12 +140,12 @@ Metal5 runs horizontally with a pitch of 0.42 um.
 =============================== ========================================= ======
 Item                            Value                                     Run
 =============================== ========================================= ======
-Reserved tracks                 y = 0.21 + 1.68 k um, k = 0 to 1,579      r19
-Free across the whole width     band, y = 1,141.56 to 1,512.00 um,        r19
+Reserved tracks                 y = 0.21 + 1.68 k um, k = 0 to 1,579      r22
+Free across the whole width     band, y = 1,141.56 to 1,512.00 um,        r22
                                 220 tracks
-Free at the partitions' heights arm only, x = 1,266.24 to 1,386.24 um     r19
-Clearance of the block's shapes 0.31 um from a reserved track's centre,   r19
-                                no shape closer (yield check, 42,905
+Free at the partitions' heights arm only, x = 1,266.24 to 1,386.24 um     r22
+Clearance of the block's shapes 0.31 um from a reserved track's centre,   r22
+                                no shape closer (yield check, 36,527
                                 Metal5 shapes)
 =============================== ========================================= ======
 
@@ -148,7 +155,7 @@ and Metal5 over the partitions and over the block's own Metal5 shapes as
 drawn, so every reserved track is open outside the partitions. Your router
 keeps its own spacing to those shapes. The abstract check
 (``make check-abstract``) shows all 1,580 reserved tracks free of
-obstructions for a minimum-width wire and its spacing (run r19).
+obstructions for a minimum-width wire and its spacing (run r22).
 
 Clocks
 ------
@@ -187,8 +194,8 @@ derate too. Work out the added delay at the slow, typical and fast corners.
 Your delay cannot hit all three exactly, and what it misses at a corner is
 skew between the block and its neighbours, which your timing must cover.
 Apply the same delay to ``clk_core`` and ``clk_axi``, set from ``clk_core``,
-which clocks 19,086 of the block's 19,258 sinks. The block's own trees
-already bring ``clk_axi`` to ``clk_core`` (run r08). For example, where the
+which clocks 19,086 of the block's 19,258 sinks (run r22). The block's own
+trees already bring ``clk_axi`` to ``clk_core`` (run r08). For example, where the
 neighbours' insertion is T at the slow corner, you add T - 2.388 ns ahead of
 both pins at that corner (run r19).
 
@@ -216,11 +223,11 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C, SRAMs at -55 C). The 5.1 ns limit is held at the slow corner
 by two checks. The flat timing check (``make check-flat-timing``), with a
 late derate of 5% and an ``sg13g2_buf_2`` at each clock pin, gives 2.501 to
-2.951 ns for ``clk_core`` and 2.682 to 2.708 ns for ``clk_axi``. The
-insertion check (``make check-insertion-dab_sync``) reads the clock tree
+2.951 ns for ``clk_core`` and 2.682 to 2.708 ns for ``clk_axi`` (run r19).
+The insertion check (``make check-insertion-dab_sync``) reads the clock tree
 database with placement parasitics and adds the partition's own worst
-arrival at each partition clock pin. It gives 2.539 to 2.664 ns for the
-top's own sinks (run r19).
+arrival at each partition clock pin. For the top's own sinks it gives 2.446
+to 2.576 ns on ``clk_core`` and 2.569 to 2.593 ns on ``clk_axi`` (run r22).
 
 The Liberty views carry the latency as each clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The hand-off read-back
@@ -337,8 +344,8 @@ holds chains 0 and 1) to ``scan_out[c]``.
 ============================== ========================================== ======
 Item                           Value                                      Run
 ============================== ========================================== ======
-Chains                         8, ``scan_in[7:0]`` to ``scan_out[7:0]``   r19
-Length                         2,404 to 2,405 flops                       r19
+Chains                         8, ``scan_in[7:0]`` to ``scan_out[7:0]``   r22
+Length                         2,404 to 2,405 flops                       r22
 ``scan_clk`` insertion, slow   2.461 to 2.911 ns                          r19
 ============================== ========================================== ======
 
