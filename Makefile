@@ -59,11 +59,11 @@ test-bench-dab_branch test-bench-dab_sync: test-bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_$*
 
 # Wall time of each bench run, one at a time on an idle machine, from the
-# commands of the function runs above
+# commands of each level's last whole sign-off run
 .PHONY: bench-times
-bench-times: test-bench
-	for level in dab_branch dab_sync; do \
-	  python3 scripts/time_bench.py --level $$level --bench $(BUILD)/signoff/function_$$level/bench \
+bench-times:
+	for level in $(LEVELS); do \
+	  python3 scripts/time_bench.py --level $$level --bench $(BUILD)/signoff/$$level/bench \
 	    --csv $(BUILD)/signoff/bench_times_$$level.csv || exit 1; \
 	done
 
