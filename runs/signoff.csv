@@ -15,16 +15,16 @@ dab_branch,timed_endpoints,20724
 dab_branch,wire_length_um,1.87436e+06
 dab_sync,bench_carriers_per_symbol,1536
 dab_sync,bench_prs_cycles,26474
-dab_sync,cell_area_um2,463586
-dab_sync,core_area_um2,7.03851e+06
+dab_sync,cell_area_um2,464673
+dab_sync,core_area_um2,7.01592e+06
 dab_sync,die_area_um2,7.03851e+06
 dab_sync,excepted_endpoints,8
 dab_sync,exceptions,10
-dab_sync,hold_slack_ns,0.056764
+dab_sync,hold_slack_ns,0.053309
 dab_sync,max_delays_ns,4
 dab_sync,period_ns,8.566
 dab_sync,power_mw,51.4201
-dab_sync,setup_slack_ns,0.455305
+dab_sync,setup_slack_ns,0.498197
 dab_sync,synth_cells,25918
 dab_sync,timed_endpoints,16667
-dab_sync,wire_length_um,2.25117e+06
+dab_sync,wire_length_um,2.28189e+06
