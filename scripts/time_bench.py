@@ -45,7 +45,7 @@ def main():
         seconds = time.monotonic() - start
         cycles = ""
         for line in result.stdout.splitlines():
-            match = re.search(r"\$finish at (\S+)", line)
+            match = re.search(r"\$finish at ([^;\s]+)", line)
             if match:
                 cycles = match.group(1)
         passed = result.returncode == 0 and "BENCH PASS" in result.stdout and "BENCH FAIL" not in result.stdout
