@@ -172,7 +172,24 @@ Top, in all           3,924,186    26.07
 Partition, in all     3,401,796    22.74
 ===================== ============ =========
 
-The new run costs 4.3 s, and the top's bench stays under the 40 s guide
+On an idle machine, with the same bench built by the release run r22 and
+every run started alone (``make bench-times``, load 0.49 at the start), the
+runs took these times:
+
+===================== ========== ===========
+Run                   Top (s)    Partition (s)
+===================== ========== ===========
+``workload``          11.97      12.71
+``sink`` (seed 3)     12.39      13.40
+``axi_regs``          0.15       0.11
+``prs_freq``          2.99
+``full_scale`` (new)  5.19
+``scan_mode``         0.05
+``readout_limit``                3.33
+In all                32.74      29.55
+===================== ========== ===========
+
+The new run costs 4.3 to 5.2 s, and the top's bench stays under the 40 s guide
 with every check kept. Giving ``gi_acq`` the short null symbol as well
 would save time, but its shared peak then moves from tap 35 to tap 4 and
 the close tie that it checks is lost, so it stays as it was.
@@ -212,4 +229,5 @@ Not checked
   run cannot delay one branch's impulse result comes from reading the RTL.
 - The proofs read a copy of the top's RTL without its three simulation-time
   assertions, which the prover cannot read.
-- The times above are not those of an idle machine.
+- The first table's times are not those of an idle machine. The second's
+  are.
