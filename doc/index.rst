@@ -18,8 +18,9 @@ Document                     Content
                              the block, supply and hand-off views
 `Design review`_             faults found in review, their fixes and the runs
                              that cover them
-`Release 1.0`_               contents, verdicts, views with checksums, known
-                             weaknesses and what was not run
+`Release notes`_             release 1.0 and the 1.1 candidate: changes,
+                             verdicts, views with checksums, known weaknesses
+                             and what was not run
 ============================ ===================================================
 
 .. _Design specification: specification.html
@@ -27,4 +28,4 @@ Document                     Content
 .. _Floorplan and clocking: floorplan.html
 .. _Integration notes: integration.html
 .. _Design review: design_review.html
-.. _Release 1.0: release.html
+.. _Release notes: release.html

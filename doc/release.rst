@@ -1,14 +1,91 @@
+Release notes
+=============
+
+Release 1.1 candidate
+---------------------
+
+Run r22 built release 1.1 with one ``make signoff`` from a clean clone of
+commit 0bceca3 and an empty build folder. It is **not released**. The
+partition signs off and passes its release run, but the top's whole run
+fails sign-off's antenna check on one net, and its release run fails on
+that net and on the mutant score. Release 1.0 below stays the last
+release. The RTL is that of commit c70ce62 in both.
+
+What 1.1 changes
+~~~~~~~~~~~~~~~~
+
+- Every shape of both levels' GDS and LEF lies inside the outline. The
+  top's rows no longer touch the die edges, so no cell well or implant, no
+  rail and no strap end reaches outside, and the loose VSS box on the south
+  edge is gone (run r20).
+- The abstract check fails on any shape outside the die and on any supply
+  pin shape that lies on no routed strap. It fails on the files of release
+  1.0 and passes on those of run r22.
+- The hand-off SDC of each level and mode is plain SDC, written by the
+  timer from the project's constraints on the routed layout, with the port
+  budgets' reference registers named. It sources nothing. Read back on the
+  hand-off netlist and SPEF, it gives the worst setup and hold slack of the
+  project's constraints in every mode and corner within 1.8 ps (run r22).
+- The top's bench runs a full-scale case (``full_scale``), branch 3 alone in
+  a guard acquisition clipped at the sample limits. The top now catches 25
+  of 30 mutants (run r21).
+- Two proofs show the CORDIC's extra pass after a stop harmless
+  (``check-estimate-start``, ``check-cordic-stop``), and the long regression
+  runs a full-scale case with data symbols (``full_scale_data``).
+- The strict antenna check also runs on the partition's GDS alone.
+- The layout scripts call the layout tool's own commands through
+  procedures of the tools folder (Tools, section Notes). The databases
+  they build are those of release 1.0 byte for byte wherever the floorplan
+  did not change (run r20).
+
+Verdicts of run r22
+~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF PASS dab_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL dab_sync (not signed off): 29 passed; failed: antenna; open: mutants; not applicable: frozen, rebuilt, faults
+   FAIL  antenna      0 of 1 items passed, 70 s
+           fail nets: 1 nets break an antenna rule: net7263 on Metal4 at u_branch3/ctl_freq[6] (ratio 232.89, at most 200.00)
+   OPEN  mutants      1 of 2 items passed, 2237 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+
+   release:
+   SIGNOFF PASS dab_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL dab_sync (not signed off): 29 passed; failed: mutants, antenna; not applicable: frozen, rebuilt, faults
+
+The net runs from the top to the input ``ctl_freq[6]`` of two partitions.
+At the pin of ``u_branch3`` its Metal4 piece reaches the diode that the
+flow places beside the pin only through Metal5, so the piece stands alone
+while Metal4 is etched. The layout tool's own antenna check passes the
+same layout, so its repair added nothing. The miss now stands in
+``signoff/pending`` beside the mutant score. Every other check of the top
+passes, DRC and LVS among them, and every project check passes at both
+levels. Run record r22 has the figures, the worst paths and the hand-off's
+checksums.
+
+Known weaknesses of the candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top fails sign-off's antenna check on one net, so the layout of run
+  r22 is not for integration.
+- The top's mutant score is 25 of 30 against 26. No input of the ports
+  reaches the five survivors (run r21).
+- The hand-off SDC names one reference register a clock for all three
+  corners, where sign-off picks one a corner, so a port path's slack can
+  differ from sign-off's by a few picoseconds (at most 1.8 ps in run r22).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``dab_sync`` is the block that run r19 built: one
 ``make signoff`` from a clean clone of commit cea75c4 with an empty build
-folder. The RTL is that of commit c70ce62, frozen since. This page lists
+folder. The RTL is that of commit c70ce62, frozen since. This section lists
 what the release holds, the sign-off verdict of each level, the hand-off
 views with their checksums, the known weaknesses and what was not run.
 
 Contents
---------
+~~~~~~~~
 
 - RTL of both levels (``rtl/``), the design and interface specifications,
   the bit-exact reference model and its cases.
@@ -23,7 +100,7 @@ Contents
 - The integration notes, which the chip team reads first.
 
 Verdicts
---------
+~~~~~~~~
 
 Each level's whole ``signoff run`` of run r19 (run record r19 has more of
 the report lines):
@@ -52,7 +129,7 @@ antennas, reset, scan shift, yield rules, insertion, floorplan, the
 abstract and the hand-off read-back.
 
 Views
------
+~~~~~
 
 Every view of both levels, as listed in the hand-off manifest of run r19.
 The Liberty views are written one corner a session from constraints
@@ -62,7 +139,7 @@ at each corner, and the SDC files are the constraints of each mode.
 .. include:: release_views.rst
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 The README lists the known weaknesses of the release; the ones that matter
 most to integration are these:
@@ -78,7 +155,7 @@ most to integration are these:
   VSS box lies at x = 1,276.26 um.
 
 Not run
--------
+~~~~~~~
 
 - No chip router has been run over the abstract, and no chip-level timing
   with these views.
