@@ -8,16 +8,17 @@ one macro. This guide tells you how to place it, feed it, clock it, reset it,
 test it and connect its ports. The ports and registers themselves are
 specified in the interface specification.
 
-This guide describes release 1.1, which run r22 built with one
+This guide describes run r22, the candidate for release 1.1, built with one
 ``make signoff`` from a clean clone of commit 0bceca3. The RTL is frozen at
 commit c70ce62. Since release 1.0 (run r19) the top's rows are kept off the
 die edges (run r20), so the top's cells and wiring moved, while the
 partition's layout is the same as in release 1.0. Every measured figure
-names the run that made it. Figures of the layout come from run r22, and
-figures of the whole sign-off and of the checks that follow it name run r19.
-The partition is signed off. The top is not signed off: its whole
-sign-off ends in SIGNOFF OPEN with the mutant score as the one open item
-(run r19).
+names the run that made it, and the figures of the layout, the sign-off and
+the hand-off checks come from run r22. Release 1.1 is not released, so
+release 1.0 stays the last release. The partition's sign-off passes. The
+top's ends in SIGNOFF FAIL, because one net breaks the antenna rule
+(``net7263`` on Metal4 at ``u_branch3/ctl_freq[6]``, ratio 232.89 against
+200), and its mutant score stays open at 25 of 30 caught.
 
 Outline and origin
 ------------------
@@ -100,21 +101,21 @@ TopMetal2 assumed at sign-off      horizontal, 145.92 um apart for each net,   r
                                    VDD at y = 72.96 + 145.92 k um, VSS at
                                    y = 145.92 + 145.92 k um
 Feed points at sign-off            652 (VDD), 666 (VSS), at every crossing     r22
-Static IR drop, top                0.050% (VDD), 0.071% (VSS), limit 1.0%      r19
-Static IR drop, partition          0.097% (VDD), 0.027% (VSS), limit 1.0%,     r19
+Static IR drop, top                0.048% (VDD), 0.071% (VSS), limit 1.0%      r22
+Static IR drop, partition          0.097% (VDD), 0.027% (VSS), limit 1.0%,     r22
                                    fed at its TopMetal1 pins
-Static IR drop, partition as the   at most 0.099% (VDD) and 0.028% (VSS),      r19
+Static IR drop, partition as the   at most 0.099% (VDD) and 0.028% (VSS),      r22
 top feeds it                       ``u_branch0`` the worst
 ================================== =========================================== ======
 
 The partition's own figure takes ideal supplies at its TopMetal1 pins. The
 figure of each partition as the top feeds it adds the top's drop at that
-partition's supply terminal to the partition's worst drop. In run r19 that
-drop was 0.006 to 0.022 mV on VDD and 0.014 to 0.021 mV on VSS. The top's
+partition's supply terminal to the partition's worst drop. In run r22 that
+drop was 0.006 to 0.021 mV on VDD and 0.014 to 0.021 mV on VSS. The top's
 analysis joins all pin shapes of a partition at that one terminal, so the
 sum does not show how the top's drop varies from strap to strap. With the
-top's worst drop anywhere on each net in its place, the sum of run r19 is
-still at most 0.147% (VDD) and 0.097% (VSS).
+top's worst drop anywhere on each net in its place, the sum of run r22 is
+still at most 0.145% (VDD) and 0.097% (VSS).
 No single analysis of both grids together was run.
 
 The block's limit of 2% static drop, shared as 1.0% in the partition and
@@ -196,8 +197,8 @@ skew between the block and its neighbours, which your timing must cover.
 Apply the same delay to ``clk_core`` and ``clk_axi``, set from ``clk_core``,
 which clocks 19,086 of the block's 19,258 sinks (run r22). The block's own
 trees already bring ``clk_axi`` to ``clk_core`` (run r08). For example, where the
-neighbours' insertion is T at the slow corner, you add T - 2.388 ns ahead of
-both pins at that corner (run r19).
+neighbours' insertion is T at the slow corner, you add T - 2.313 ns ahead of
+both pins at that corner (run r22).
 
 The table gives the insertion from each clock pin to every flop and SRAM
 clock pin, partitions included, timed flat with sign-off's extracted
@@ -208,22 +209,22 @@ partition's own figures are those of its clock pin ``clk``.
 ============== ============ ======= ====== ======== ========= ======== ======
 Level          Clock        Corner  Sinks  Min (ns) Mean (ns) Max (ns) Run
 ============== ============ ======= ====== ======== ========= ======== ======
-``dab_sync``   ``clk_core`` slow    19,086 2.259    2.388     2.687    r19
-``dab_sync``   ``clk_core`` typical 19,086 1.457    1.541     1.693    r19
-``dab_sync``   ``clk_core`` fast    19,086 0.993    1.051     1.120    r19
-``dab_sync``   ``clk_axi``  slow    172    2.414    2.420     2.438    r19
-``dab_sync``   ``clk_axi``  typical 172    1.509    1.513     1.523    r19
-``dab_sync``   ``clk_axi``  fast    172    1.026    1.029     1.034    r19
-``dab_branch`` ``clk``      slow    4,026  1.468    1.554     1.656    r19
-``dab_branch`` ``clk``      typical 4,026  0.937    1.000     1.073    r19
-``dab_branch`` ``clk``      fast    4,026  0.633    0.683     0.744    r19
+``dab_sync``   ``clk_core`` slow    19,086 2.192    2.313     2.608    r22
+``dab_sync``   ``clk_core`` typical 19,086 1.406    1.485     1.645    r22
+``dab_sync``   ``clk_core`` fast    19,086 0.954    1.013     1.108    r22
+``dab_sync``   ``clk_axi``  slow    172    2.468    2.479     2.500    r22
+``dab_sync``   ``clk_axi``  typical 172    1.545    1.554     1.566    r22
+``dab_sync``   ``clk_axi``  fast    172    1.053    1.061     1.068    r22
+``dab_branch`` ``clk``      slow    4,026  1.468    1.554     1.656    r22
+``dab_branch`` ``clk``      typical 4,026  0.937    1.000     1.073    r22
+``dab_branch`` ``clk``      fast    4,026  0.633    0.683     0.744    r22
 ============== ============ ======= ====== ======== ========= ======== ======
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C, SRAMs at -55 C). The 5.1 ns limit is held at the slow corner
 by two checks. The flat timing check (``make check-flat-timing``), with a
-late derate of 5% and an ``sg13g2_buf_2`` at each clock pin, gives 2.501 to
-2.951 ns for ``clk_core`` and 2.682 to 2.708 ns for ``clk_axi`` (run r19).
+late derate of 5% and an ``sg13g2_buf_2`` at each clock pin, gives 2.452 to
+2.889 ns for ``clk_core`` and 2.624 to 2.657 ns for ``clk_axi`` (run r22).
 The insertion check (``make check-insertion-dab_sync``) reads the clock tree
 database with placement parasitics and adds the partition's own worst
 arrival at each partition clock pin. For the top's own sinks it gives 2.446
@@ -232,19 +233,19 @@ to 2.576 ns on ``clk_core`` and 2.569 to 2.593 ns on ``clk_axi`` (run r22).
 The Liberty views carry the latency as each clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The hand-off read-back
 check (``make handoff``) loads each view in a fresh session and compares
-these with the table above. Every one agrees within 0.05%, against a
+these with the table above. Every one agrees within 0.07%, against a
 tolerance of 1%:
 
 ============ ======= ============= ============= ============= ============= ======
 Clock        Corner  View min (ns) Table min     View max (ns) Table max     Run
                                    (ns)                        (ns)
 ============ ======= ============= ============= ============= ============= ======
-``clk_core`` slow    2.2599        2.2591        2.6869        2.6868        r19
-``clk_core`` typical 1.4579        1.4573        1.6928        1.6929        r19
-``clk_core`` fast    0.9934        0.9929        1.1203        1.1203        r19
-``clk_axi``  slow    2.4135        2.4135        2.4380        2.4380        r19
-``clk_axi``  typical 1.5091        1.5091        1.5232        1.5232        r19
-``clk_axi``  fast    1.0262        1.0262        1.0340        1.0340        r19
+``clk_core`` slow    2.1929        2.1921        2.6082        2.6082        r22
+``clk_core`` typical 1.4064        1.4057        1.6455        1.6455        r22
+``clk_core`` fast    0.9548        0.9541        1.1079        1.1079        r22
+``clk_axi``  slow    2.4683        2.4683        2.5001        2.5001        r22
+``clk_axi``  typical 1.5449        1.5449        1.5664        1.5664        r22
+``clk_axi``  fast    1.0531        1.0531        1.0684        1.0685        r22
 ============ ======= ============= ============= ============= ============= ======
 
 You can therefore set your added delay from the views or from the mean
@@ -281,7 +282,7 @@ logic. Inside the block the path from each reset pin to its synchronizer's
 first stage is held to 4.0 ns.
 
 Sign-off met every budget in both modes at the slow and fast corners (run
-r19).
+r22).
 
 The hand-off holds one SDC file for each mode of each level, in plain SDC
 that any timer can read. The timer writes it from the project's constraints
@@ -293,7 +294,7 @@ kit's Liberty files. Read it with the level's netlist and the SPEF and
 Liberty views of the corner you time. Sign-off picks the register nearest
 the mean at each corner alone, so a port path in your timer can differ from
 sign-off's by the gap between the two registers' arrivals. On the layout of
-run r19 that gap moved no worst slack by more than 2.5 ps.
+run r22 that gap moved no worst slack by more than 1.8 ps.
 
 The hand-off read-back (``make handoff``) times each level in each mode and
 corner in two fresh sessions on the hand-off netlist and SPEF, first with
@@ -346,7 +347,7 @@ Item                           Value                                      Run
 ============================== ========================================== ======
 Chains                         8, ``scan_in[7:0]`` to ``scan_out[7:0]``   r22
 Length                         2,404 to 2,405 flops                       r22
-``scan_clk`` insertion, slow   2.461 to 2.911 ns                          r19
+``scan_clk`` insertion, slow   2.426 to 2.899 ns                          r22
 ============================== ========================================== ======
 
 To shift, hold ``scan_mode`` and ``scan_en`` at 1 and both functional clocks
@@ -382,7 +383,7 @@ and the sign-off runs into ``build/handoff``. The partition's views are there
 too, so that you can time the block flat with its netlists and parasitics.
 
 ======================= ================================================= ===========
-View                    What it is for                                    Run r19
+View                    What it is for                                    Run r22
 ======================= ================================================= ===========
 GDS                     the block with its four partitions, for your      present
                         layout, DRC and LVS
@@ -408,7 +409,8 @@ Manifest                the list of the hand-off's files with their       presen
 ======================= ================================================= ===========
 
 The release notes list every file of the hand-off of release 1.0 with its
-checksum.
+checksum. The manifest of run r22 gives the size and checksum of each of its
+30 files.
 
 The top's Liberty models the partitions by their own views, so a path inside
 a partition appears only as the partition's arcs. The flat timing check

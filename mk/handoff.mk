@@ -121,7 +121,7 @@ handoff-readback: handoff-manifest handoff-sdc-readback
 # The hand-off SDC names for each clock the one register nearest the mean
 # arrival at every corner, where sign-off takes the nearest at the corner it
 # times. A port path can then move by the gap between the two registers'
-# arrivals, at most 2.5 ps on the layout of run r19, so the slacks need only
+# arrivals, at most 1.8 ps on the layout of run r22, so the slacks need only
 # agree within 5 ps.
 HANDOFF_SDC_TOLERANCE = 0.005
 
