@@ -360,3 +360,54 @@ Not run yet
 
 - Insertion delay of each level alone with extracted parasitics; the flat
   timing check measures it across the hierarchy instead.
+
+Run r22: release 1.1 candidate
+------------------------------
+
+``make signoff`` of run r22 (commit 0bceca3) ran every check below on the
+databases that it built, the flat timing, current density and hand-off
+checks on its sign-off runs. The partition's databases are those of run r19
+byte for byte, and the top's those of run r20's second build.
+
+========================== ============ ====================================================
+Check                      Result       Figures
+========================== ============ ====================================================
+Reset, ``dab_sync``        PASS         control outputs known in reset and after it
+Scan, both levels          PASS         2 chains of 2,011 flops in the partition, 8 chains
+                                        of 2,404 to 2,405 flops at the top
+Yield rules, both levels   PASS         padding, clock layers, 36,527 Metal5 shapes of
+                                        the top clear of the 1,580 reserved tracks
+Insertion, tree stage      PASS         partition 1.552 to 1.659 ns, top ``clk_core``
+                                        2.446 to 2.576 ns and ``clk_axi`` 2.569 to
+                                        2.593 ns, partition clock pins 0.787 to 0.793 ns
+Antennas, each level's GDS PASS         31 rules, no gate over a ratio, 4 threads:
+                                        partition 4,008 s, top with its partitions
+                                        5,368 s
+Floorplan, both levels     PASS         channels, chains, outline, pins, routing layers
+Frequency-loop proofs      PASS         estimate sequencer idle after a start (PDR, cover
+                                        reached), CORDIC stop pair equal (k-induction)
+Current density            PASS         worst 17.2% of the limit in the partition and
+                                        14.4% at the top (Metal1 rails), vias at most
+                                        1.9%
+Abstract, both levels      PASS         no shape outside the die, supply pins on routed
+                                        straps, reserved tracks open
+Hand-off                   PASS         30 files, Liberty latency within 0.07% of the
+                                        insertion table, 12 SDC read-backs within 1.8 ps
+========================== ============ ====================================================
+
+====== ========== ========= ======== ========================================= ==================
+Mode   Corner     Setup ns  Hold ns  Worst hold path                           Insertion ns
+====== ========== ========= ======== ========================================= ==================
+func   slow       +0.498    +0.337   a demodulator register to its scan input  2.452 to 2.889,
+                                                                               limit 5.1
+func   typical    +1.997    +0.154   demodulator address to ``u_prev0``        1.564 to 1.816
+func   fast       +2.673    +0.055   demodulator address to ``u_prev0``        1.052 to 1.169
+shift  slow       +0.898    +0.169   ``s_axi_araddr[4]`` to an AXI register    2.426 to 2.899
+shift  typical    +2.018    +0.119   ``s_axi_araddr[4]`` to an AXI register    1.560 to 1.812
+shift  fast       +2.665    +0.055   configuration load flag to a register's   1.060 to 1.230
+                                     scan input
+====== ========== ========= ======== ========================================= ==================
+
+Sign-off's own antenna check of the top fails on one net in the same run
+(run record r22), which the strict deck above passes: the deck counts a
+diode that only a higher metal joins.
