@@ -409,5 +409,5 @@ shift  fast       +2.665    +0.055   configuration load flag to a register's   1
 ====== ========== ========= ======== ========================================= ==================
 
 Sign-off's own antenna check of the top fails on one net in the same run
-(run record r22), which the strict deck above passes: the deck counts a
-diode that only a higher metal joins.
+(run record r22), which the strict deck above passes. Why the two
+disagree on this net was not worked out.
