@@ -233,7 +233,10 @@ with the project's constraints. The largest difference was 0.0018 ns:
 
    ok    worst setup slack 2.6263 ns with the hand-off SDC, 2.6281 ns with the project's constraints (-0.0018 ns, at most 0.005 ns either way)
 
-The release notes list every view with its size and checksum.
+The hand-off of this run holds these files (the release notes keep those
+of release 1.0):
+
+.. include:: r22_views.rst
 
 Bench times
 -----------
