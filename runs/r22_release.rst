@@ -284,7 +284,9 @@ Run                     Kind   Simulated              Result Time (s)
 
 A trial of ``.ci/run`` from a clean clone of commit 0bceca3 with an empty
 home passed in 27 min 46 s (1,666 s), beside the release run of the
-partition.
+partition. A second trial, of commit 4be26a1 after the run, passed in
+16 min 11 s (971 s) beside the layout work of the next fix. The commits
+after it change documents alone.
 
 Layout figures
 --------------
