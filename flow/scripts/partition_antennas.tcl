@@ -12,6 +12,41 @@ if {$diode_master eq "NULL"} {
 }
 set row_height [expr {round(3.78 * $units)}]
 
+# Count each partition input's gate area on every layer. The abstract gives
+# it only from the layer on which the partition's own wiring reaches the gate
+# (LAYER Metal5 and the like), so the router's antenna check saw no gate on
+# the top's wire at a pin below that layer. Sign-off's check counts the gate
+# on the pin's own layer, and found a Metal4 piece at a partition pin over
+# the limit (run r22).
+set gate_pins 0
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
+      continue
+    }
+    foreach mterm [$master getMTerms] {
+      set model [$mterm getDefaultAntennaModel]
+      if {$model eq "NULL"} {
+        continue
+      }
+      set area 0.0
+      set any_layer 0
+      foreach entry [$model getGateArea] {
+        lassign $entry entry_area entry_layer
+        set area [expr {max($area, $entry_area)}]
+        if {$entry_layer eq "NULL"} {
+          set any_layer 1
+        }
+      }
+      if {$area > 0 && !$any_layer} {
+        $model addGateAreaEntry $area
+        incr gate_pins
+      }
+    }
+  }
+}
+puts "Counted the gate area of $gate_pins partition pins on every layer"
+
 # Create a diode on a net at a place, to be legalized later
 proc add_diode {block master net name x y} {
   set diode [odb::dbInst_create $block $master $name]
