@@ -58,8 +58,10 @@ The net runs from the top to the input ``ctl_freq[6]`` of two partitions.
 At the pin of ``u_branch3`` its Metal4 piece reaches the diode that the
 flow places beside the pin only through Metal5, so the piece stands alone
 while Metal4 is etched. The layout tool's own antenna check passes the
-same layout, so its repair added nothing. The miss now stands in
-``signoff/pending`` beside the mutant score. Every other check of the top
+same layout, so its repair added nothing. Since the run the top's flow
+gives the router sign-off's reading of a partition pin's gate, and the
+rebuilt top passes the antenna check (run r23). The next release run gives
+the verdict with that fix. Every other check of the top
 passes, DRC and LVS among them, and every project check passes at both
 levels. Run record r22 has the figures, the worst paths and the hand-off's
 checksums.
@@ -67,8 +69,9 @@ checksums.
 Known weaknesses of the candidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The top fails sign-off's antenna check on one net, so the layout of run
-  r22 is not for integration.
+- The top of run r22 fails sign-off's antenna check on one net, so its
+  layout is not for integration. The fix of run r23 has no whole sign-off
+  yet.
 - The top's mutant score is 25 of 30 against 26. No input of the ports
   reaches the five survivors (run r21).
 - The hand-off SDC names one reference register a clock for all three

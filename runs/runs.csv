@@ -85,3 +85,4 @@ r22,dab_sync,3_place,0.000,0.000,0.059,not routed,not routed,436521,0.429,r22_re
 r22,dab_sync,4_cts,0.000,0.000,0.150,not routed,not routed,449077,0.441,r22_release.rst
 r22,dab_sync,5_1_grt,0.000,0.000,0.124,0,not routed,456372,0.449,r22_release.rst
 r22,dab_sync,6_final,0.000,0.000,0.077,0,0,456372,0.449,r22_release.rst
+r23,dab_sync,6_final,0.000,0.000,0.077,0,0,456372,0.449,r23_partition_pin_antennas.rst
