@@ -18,7 +18,9 @@ the hand-off checks come from run r22. Release 1.1 is not released, so
 release 1.0 stays the last release. The partition's sign-off passes. The
 top's ends in SIGNOFF FAIL, because one net breaks the antenna rule
 (``net7263`` on Metal4 at ``u_branch3/ctl_freq[6]``, ratio 232.89 against
-200), and its mutant score stays open at 25 of 30 caught.
+200), and its mutant score stays open at 25 of 30 caught. The flow has
+been fixed for that net since (run r23), which moves the wiring of 37 top
+nets and nothing else, and the next release run will renew these figures.
 
 Outline and origin
 ------------------

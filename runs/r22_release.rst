@@ -121,7 +121,8 @@ r20, which ran no antenna check of the top.
 
 After the run the miss was added to ``signoff/pending`` with its figure and
 cause. A sign-off run of the antenna check alone on this layout then reads
-OPEN. A release run still fails it.
+OPEN. A release run still fails it. Run r23 then fixed the cause in the
+top's flow, and the row left the pending list again.
 
 The layout was recorded again in ``runs/signoff.csv`` by sign-off runs with
 ``--record`` of the top's slack and of its placement, routing and power on
