@@ -77,7 +77,9 @@ Not run
 -------
 
 - The whole sign-off of the top, and so a verdict, on this layout. The next
-  release run gives it.
+  release run gives it. Sign-off's DRC of the rebuilt top was started alone
+  and had not finished when this record was written, so no DRC result
+  stands for it.
 - The strict antenna deck, the project's layout checks and the hand-off on
   this layout.
 - The physical effect: the Metal4 piece had no gate under it until Metal5
