@@ -409,5 +409,44 @@ shift  fast       +2.665    +0.055   configuration load flag to a register's   1
 ====== ========== ========= ======== ========================================= ==================
 
 Sign-off's own antenna check of the top fails on one net in the same run
-(run record r22), which the strict deck above passes. Why the two
-disagree on this net was not worked out.
+(run record r22), which the strict deck above passes. The partition's
+abstract states that pin's gate on Metal5 only, so the top's Metal4 piece
+has no gate under it while Metal4 is etched, as the deck reads the merged
+GDS; sign-off counts the gate on every layer (run records r23 and r24).
+
+Run r24: release 1.1
+--------------------
+
+``make signoff`` of run r24 (commit ad62f25) ran every check of run r22
+again on the databases that it built, the flat timing, current density and
+hand-off checks on its sign-off runs. The partition's databases are those
+of run r22 byte for byte, and the top's those of run r23's rebuild.
+
+========================== ============ ====================================================
+Check                      Result       Figures
+========================== ============ ====================================================
+Reset, ``dab_sync``        PASS         control outputs known in reset and after it
+Scan, both levels          PASS         2 chains of 2,011 flops in the partition, 8 chains
+                                        of 2,404 to 2,405 flops at the top
+Yield rules, both levels   PASS         padding, clock layers, 36,498 Metal5 shapes of
+                                        the top clear of the 1,580 reserved tracks
+Insertion, tree stage      PASS         as in run r22
+Antennas, each level's GDS PASS         31 rules, no gate over a ratio, 4 threads:
+                                        partition 2,938 s, top with its partitions
+                                        4,256 s
+Floorplan, both levels     PASS         channels, chains, outline, pins, routing layers
+Frequency-loop proofs      PASS         estimate sequencer idle after a start (PDR, cover
+                                        reached), CORDIC stop pair equal (k-induction,
+                                        437 s)
+Current density            PASS         worst 17.2% of the limit in the partition and
+                                        14.4% at the top (Metal1 rails)
+Abstract, both levels      PASS         no shape outside the die, supply pins on routed
+                                        straps, reserved tracks open
+Hand-off                   PASS         30 files, Liberty latency within 0.07% of the
+                                        insertion table, 12 SDC read-backs within 1.8 ps
+Flat timing, six settings  PASS         every worst setup and hold slack as in run r22;
+                                        ``scan_clk`` insertion 2.425 to 2.899 ns (slow)
+========================== ============ ====================================================
+
+Sign-off's own antenna check of the top passes in the same run (run record
+r24).

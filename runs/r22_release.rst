@@ -363,11 +363,13 @@ Not run or not checked
 ----------------------
 
 - The antenna miss of the top was not fixed in this run. The top is not
-  signed off, so release 1.1 is not released. A fix at the pin and a new
-  release run are still to come.
+  signed off, so release 1.1 was not released from this run. Run r23 then
+  fixed the cause in the top's flow, and run r24 is the release run that
+  followed.
 - The cause of the miss is known only as far as given above. Why the
   router's antenna check and the strict antenna deck pass the net that
-  sign-off's check fails was not looked into.
+  sign-off's check fails was not looked into in this run; run records r23
+  and r24 give the reason, read from the partition's abstract.
 - The checks ran beside each other, with two sign-off runs of a level at
   once, the CI trial and the long regression, so their times are long.
 - The long regression ran on commit 20ecb1a, not on the release commit

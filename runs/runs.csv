@@ -86,3 +86,11 @@ r22,dab_sync,4_cts,0.000,0.000,0.150,not routed,not routed,449077,0.441,r22_rele
 r22,dab_sync,5_1_grt,0.000,0.000,0.124,0,not routed,456372,0.449,r22_release.rst
 r22,dab_sync,6_final,0.000,0.000,0.077,0,0,456372,0.449,r22_release.rst
 r23,dab_sync,6_final,0.000,0.000,0.077,0,0,456372,0.449,r23_partition_pin_antennas.rst
+r24,dab_branch,3_place,0.000,0.000,0.042,not routed,not routed,569460,0.616,r24_release.rst
+r24,dab_branch,4_cts,0.000,0.000,0.140,not routed,not routed,587298,0.635,r24_release.rst
+r24,dab_branch,5_1_grt,0.000,0.000,0.148,26,not routed,592349,0.640,r24_release.rst
+r24,dab_branch,6_final,0.000,0.000,0.139,26,0,592349,0.640,r24_release.rst
+r24,dab_sync,3_place,0.000,0.000,0.059,not routed,not routed,436521,0.429,r24_release.rst
+r24,dab_sync,4_cts,0.000,0.000,0.150,not routed,not routed,449077,0.441,r24_release.rst
+r24,dab_sync,5_1_grt,0.000,0.000,0.124,0,not routed,456372,0.449,r24_release.rst
+r24,dab_sync,6_final,0.000,0.000,0.077,0,0,456372,0.449,r24_release.rst

@@ -27,4 +27,4 @@ dab_sync,power_mw,51.4201
 dab_sync,setup_slack_ns,0.498197
 dab_sync,synth_cells,25918
 dab_sync,timed_endpoints,16667
-dab_sync,wire_length_um,2.28189e+06
+dab_sync,wire_length_um,2.282e+06
