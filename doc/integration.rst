@@ -8,19 +8,16 @@ one macro. This guide tells you how to place it, feed it, clock it, reset it,
 test it and connect its ports. The ports and registers themselves are
 specified in the interface specification.
 
-This guide describes run r22, the candidate for release 1.1, built with one
-``make signoff`` from a clean clone of commit 0bceca3. The RTL is frozen at
-commit c70ce62. Since release 1.0 (run r19) the top's rows are kept off the
-die edges (run r20), so the top's cells and wiring moved, while the
-partition's layout is the same as in release 1.0. Every measured figure
-names the run that made it, and the figures of the layout, the sign-off and
-the hand-off checks come from run r22. Release 1.1 is not released, so
-release 1.0 stays the last release. The partition's sign-off passes. The
-top's ends in SIGNOFF FAIL, because one net breaks the antenna rule
-(``net7263`` on Metal4 at ``u_branch3/ctl_freq[6]``, ratio 232.89 against
-200), and its mutant score stays open at 25 of 30 caught. The flow has
-been fixed for that net since (run r23), which moves the wiring of 37 top
-nets and nothing else, and the next release run will renew these figures.
+This guide describes release 1.1, built by run r24 with one ``make signoff``
+from a clean clone of commit ad62f25. The RTL is frozen at commit c70ce62.
+Since release 1.0 (run r19) the top's rows are kept off the die edges (run
+r20), so the top's cells and wiring moved, and the router's antenna repair
+reads the partitions' pins as sign-off does (run r23), which rewired 37 top
+nets. The partition's layout is the same as in release 1.0. Every measured
+figure names the run that made it, and the figures of the layout, the
+sign-off and the hand-off checks come from run r24. The partition's
+sign-off passes. The top's ends in SIGNOFF OPEN on its mutant score alone
+(25 of 30 caught against 26); every check of the layout passes.
 
 Outline and origin
 ------------------
@@ -28,10 +25,10 @@ Outline and origin
 ============================ ================================ ======
 Item                         Value                            Run
 ============================ ================================ ======
-Die                          2,652.48 x 2,653.56 um           r22
-Origin                       (0, 0) at the south-west corner  r22
-Band (horizontal arm)        y = 1,141.56 to 1,512.00 um      r22
-Vertical arm                 x = 1,266.24 to 1,386.24 um      r22
+Die                          2,652.48 x 2,653.56 um           r24
+Origin                       (0, 0) at the south-west corner  r24
+Band (horizontal arm)        y = 1,141.56 to 1,512.00 um      r24
+Vertical arm                 x = 1,266.24 to 1,386.24 um      r24
 ============================ ================================ ======
 
 The LEF view has its origin at the same corner and declares no symmetry.
@@ -42,7 +39,7 @@ The outline is frozen with the RTL (floorplan plan, section Measured outline).
 Every shape of the GDS and the LEF view of both levels lies within its
 outline, so you can abut the block with its neighbours. The abstract check
 (``make check-abstract``, part of ``make handoff``) fails on any shape or
-label outside the die, and it passed on the views of run r22.
+label outside the die, and it passed on the views of run r24.
 
 Partitions
 ----------
@@ -55,10 +52,10 @@ supply straps lie.
 =============== ====== =========== ==================== ======
 Instance        Corner Orientation Origin (um)          Run
 =============== ====== =========== ==================== ======
-``u_branch0``   NW     R0          (0, 1,512.00)        r22
-``u_branch1``   NE     MY          (1,386.24, 1,512.00) r22
-``u_branch2``   SW     MX          (0, 0)               r22
-``u_branch3``   SE     R180        (1,386.24, 0)        r22
+``u_branch0``   NW     R0          (0, 1,512.00)        r24
+``u_branch1``   NE     MY          (1,386.24, 1,512.00) r24
+``u_branch2``   SW     MX          (0, 0)               r24
+``u_branch3``   SE     R180        (1,386.24, 0)        r24
 =============== ====== =========== ==================== ======
 
 Each partition is 1,266.24 x 1,141.56 um. The origins are those of the
@@ -73,10 +70,10 @@ rest of each edge. The north edge has no pins.
 ===== ========================================== ===== ========== ========================= ======
 Edge  Pins                                       Count Layer      Span (um)                 Run
 ===== ========================================== ===== ========== ========================= ======
-West  ``smp0_*`` (northmost) to ``smp3_*``       100   Metal3     y = 1,408.68 to 1,491.84  r22
-East  ``sb_data``, ``sb_valid``, ``sb_ready``,   19    Metal3     y = 1,186.08 to 1,201.20  r22
+West  ``smp0_*`` (northmost) to ``smp3_*``       100   Metal3     y = 1,408.68 to 1,491.84  r24
+East  ``sb_data``, ``sb_valid``, ``sb_ready``,   19    Metal3     y = 1,186.08 to 1,201.20  r24
       ``sym_strobe``
-South AXI4-Lite, clocks, resets, ``scan_*``      121   Metal2 and x = 1,296.48 to 1,354.08  r22
+South AXI4-Lite, clocks, resets, ``scan_*``      121   Metal2 and x = 1,296.48 to 1,354.08  r24
                                                        Metal4
 ===== ========================================== ===== ========== ========================= ======
 
@@ -97,26 +94,26 @@ these straps. TopMetal2 is yours, and the block draws nothing on it.
 ================================== =========================================== ======
 Item                               Value                                       Run
 ================================== =========================================== ======
-VDD straps (TopMetal1, vertical)   x = 49.44 + 72.96 k um                      r22
-VSS straps (TopMetal1, vertical)   x = 12.96 + 72.96 k um                      r22
-TopMetal2 assumed at sign-off      horizontal, 145.92 um apart for each net,   r22
+VDD straps (TopMetal1, vertical)   x = 49.44 + 72.96 k um                      r24
+VSS straps (TopMetal1, vertical)   x = 12.96 + 72.96 k um                      r24
+TopMetal2 assumed at sign-off      horizontal, 145.92 um apart for each net,   r24
                                    VDD at y = 72.96 + 145.92 k um, VSS at
                                    y = 145.92 + 145.92 k um
-Feed points at sign-off            652 (VDD), 666 (VSS), at every crossing     r22
-Static IR drop, top                0.048% (VDD), 0.071% (VSS), limit 1.0%      r22
-Static IR drop, partition          0.097% (VDD), 0.027% (VSS), limit 1.0%,     r22
+Feed points at sign-off            652 (VDD), 666 (VSS), at every crossing     r24
+Static IR drop, top                0.048% (VDD), 0.071% (VSS), limit 1.0%      r24
+Static IR drop, partition          0.097% (VDD), 0.027% (VSS), limit 1.0%,     r24
                                    fed at its TopMetal1 pins
-Static IR drop, partition as the   at most 0.099% (VDD) and 0.028% (VSS),      r22
+Static IR drop, partition as the   at most 0.099% (VDD) and 0.028% (VSS),      r24
 top feeds it                       ``u_branch0`` the worst
 ================================== =========================================== ======
 
 The partition's own figure takes ideal supplies at its TopMetal1 pins. The
 figure of each partition as the top feeds it adds the top's drop at that
-partition's supply terminal to the partition's worst drop. In run r22 that
+partition's supply terminal to the partition's worst drop. In run r24 that
 drop was 0.006 to 0.021 mV on VDD and 0.014 to 0.021 mV on VSS. The top's
 analysis joins all pin shapes of a partition at that one terminal, so the
 sum does not show how the top's drop varies from strap to strap. With the
-top's worst drop anywhere on each net in its place, the sum of run r22 is
+top's worst drop anywhere on each net in its place, the sum of run r24 is
 still at most 0.145% (VDD) and 0.097% (VSS).
 No single analysis of both grids together was run.
 
@@ -129,7 +126,7 @@ the pitch and first offsets set in the Makefile.
 
 The LEF view shows every TopMetal1 strap of the block as a shape of its
 supply pin, the partitions' straps included: 40 VDD and 37 VSS shapes on
-TopMetal1 (run r22). Connect at every crossing, because the sign-off figures
+TopMetal1 (run r24). Connect at every crossing, because the sign-off figures
 above assume all of them, and route none of your wires on TopMetal1 over the
 block. Every supply pin shape lies on a strap of the routed grid, and the
 straps end at the die edge.
@@ -143,12 +140,12 @@ Metal5 runs horizontally with a pitch of 0.42 um.
 =============================== ========================================= ======
 Item                            Value                                     Run
 =============================== ========================================= ======
-Reserved tracks                 y = 0.21 + 1.68 k um, k = 0 to 1,579      r22
-Free across the whole width     band, y = 1,141.56 to 1,512.00 um,        r22
+Reserved tracks                 y = 0.21 + 1.68 k um, k = 0 to 1,579      r24
+Free across the whole width     band, y = 1,141.56 to 1,512.00 um,        r24
                                 220 tracks
-Free at the partitions' heights arm only, x = 1,266.24 to 1,386.24 um     r22
-Clearance of the block's shapes 0.31 um from a reserved track's centre,   r22
-                                no shape closer (yield check, 36,527
+Free at the partitions' heights arm only, x = 1,266.24 to 1,386.24 um     r24
+Clearance of the block's shapes 0.31 um from a reserved track's centre,   r24
+                                no shape closer (yield check, 36,498
                                 Metal5 shapes)
 =============================== ========================================= ======
 
@@ -158,7 +155,7 @@ and Metal5 over the partitions and over the block's own Metal5 shapes as
 drawn, so every reserved track is open outside the partitions. Your router
 keeps its own spacing to those shapes. The abstract check
 (``make check-abstract``) shows all 1,580 reserved tracks free of
-obstructions for a minimum-width wire and its spacing (run r22).
+obstructions for a minimum-width wire and its spacing (run r24).
 
 Clocks
 ------
@@ -197,10 +194,10 @@ derate too. Work out the added delay at the slow, typical and fast corners.
 Your delay cannot hit all three exactly, and what it misses at a corner is
 skew between the block and its neighbours, which your timing must cover.
 Apply the same delay to ``clk_core`` and ``clk_axi``, set from ``clk_core``,
-which clocks 19,086 of the block's 19,258 sinks (run r22). The block's own
+which clocks 19,086 of the block's 19,258 sinks (run r24). The block's own
 trees already bring ``clk_axi`` to ``clk_core`` (run r08). For example, where the
 neighbours' insertion is T at the slow corner, you add T - 2.313 ns ahead of
-both pins at that corner (run r22).
+both pins at that corner (run r24).
 
 The table gives the insertion from each clock pin to every flop and SRAM
 clock pin, partitions included, timed flat with sign-off's extracted
@@ -211,26 +208,26 @@ partition's own figures are those of its clock pin ``clk``.
 ============== ============ ======= ====== ======== ========= ======== ======
 Level          Clock        Corner  Sinks  Min (ns) Mean (ns) Max (ns) Run
 ============== ============ ======= ====== ======== ========= ======== ======
-``dab_sync``   ``clk_core`` slow    19,086 2.192    2.313     2.608    r22
-``dab_sync``   ``clk_core`` typical 19,086 1.406    1.485     1.645    r22
-``dab_sync``   ``clk_core`` fast    19,086 0.954    1.013     1.108    r22
-``dab_sync``   ``clk_axi``  slow    172    2.468    2.479     2.500    r22
-``dab_sync``   ``clk_axi``  typical 172    1.545    1.554     1.566    r22
-``dab_sync``   ``clk_axi``  fast    172    1.053    1.061     1.068    r22
-``dab_branch`` ``clk``      slow    4,026  1.468    1.554     1.656    r22
-``dab_branch`` ``clk``      typical 4,026  0.937    1.000     1.073    r22
-``dab_branch`` ``clk``      fast    4,026  0.633    0.683     0.744    r22
+``dab_sync``   ``clk_core`` slow    19,086 2.192    2.313     2.608    r24
+``dab_sync``   ``clk_core`` typical 19,086 1.406    1.485     1.645    r24
+``dab_sync``   ``clk_core`` fast    19,086 0.954    1.013     1.108    r24
+``dab_sync``   ``clk_axi``  slow    172    2.468    2.479     2.500    r24
+``dab_sync``   ``clk_axi``  typical 172    1.545    1.554     1.566    r24
+``dab_sync``   ``clk_axi``  fast    172    1.053    1.061     1.068    r24
+``dab_branch`` ``clk``      slow    4,026  1.468    1.554     1.656    r24
+``dab_branch`` ``clk``      typical 4,026  0.937    1.000     1.073    r24
+``dab_branch`` ``clk``      fast    4,026  0.633    0.683     0.744    r24
 ============== ============ ======= ====== ======== ========= ======== ======
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C, SRAMs at -55 C). The 5.1 ns limit is held at the slow corner
 by two checks. The flat timing check (``make check-flat-timing``), with a
 late derate of 5% and an ``sg13g2_buf_2`` at each clock pin, gives 2.452 to
-2.889 ns for ``clk_core`` and 2.624 to 2.657 ns for ``clk_axi`` (run r22).
+2.889 ns for ``clk_core`` and 2.624 to 2.657 ns for ``clk_axi`` (run r24).
 The insertion check (``make check-insertion-dab_sync``) reads the clock tree
 database with placement parasitics and adds the partition's own worst
 arrival at each partition clock pin. For the top's own sinks it gives 2.446
-to 2.576 ns on ``clk_core`` and 2.569 to 2.593 ns on ``clk_axi`` (run r22).
+to 2.576 ns on ``clk_core`` and 2.569 to 2.593 ns on ``clk_axi`` (run r24).
 
 The Liberty views carry the latency as each clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The hand-off read-back
@@ -242,12 +239,12 @@ tolerance of 1%:
 Clock        Corner  View min (ns) Table min     View max (ns) Table max     Run
                                    (ns)                        (ns)
 ============ ======= ============= ============= ============= ============= ======
-``clk_core`` slow    2.1929        2.1921        2.6082        2.6082        r22
-``clk_core`` typical 1.4064        1.4057        1.6455        1.6455        r22
-``clk_core`` fast    0.9548        0.9541        1.1079        1.1079        r22
-``clk_axi``  slow    2.4683        2.4683        2.5001        2.5001        r22
-``clk_axi``  typical 1.5449        1.5449        1.5664        1.5664        r22
-``clk_axi``  fast    1.0531        1.0531        1.0684        1.0685        r22
+``clk_core`` slow    2.1929        2.1920        2.6082        2.6082        r24
+``clk_core`` typical 1.4064        1.4056        1.6455        1.6455        r24
+``clk_core`` fast    0.9548        0.9541        1.1079        1.1079        r24
+``clk_axi``  slow    2.4683        2.4683        2.5001        2.5001        r24
+``clk_axi``  typical 1.5449        1.5449        1.5664        1.5664        r24
+``clk_axi``  fast    1.0531        1.0531        1.0684        1.0685        r24
 ============ ======= ============= ============= ============= ============= ======
 
 You can therefore set your added delay from the views or from the mean
@@ -284,7 +281,7 @@ logic. Inside the block the path from each reset pin to its synchronizer's
 first stage is held to 4.0 ns.
 
 Sign-off met every budget in both modes at the slow and fast corners (run
-r22).
+r24).
 
 The hand-off holds one SDC file for each mode of each level, in plain SDC
 that any timer can read. The timer writes it from the project's constraints
@@ -296,7 +293,7 @@ kit's Liberty files. Read it with the level's netlist and the SPEF and
 Liberty views of the corner you time. Sign-off picks the register nearest
 the mean at each corner alone, so a port path in your timer can differ from
 sign-off's by the gap between the two registers' arrivals. On the layout of
-run r22 that gap moved no worst slack by more than 1.8 ps.
+run r24 that gap moved no worst slack by more than 1.8 ps.
 
 The hand-off read-back (``make handoff``) times each level in each mode and
 corner in two fresh sessions on the hand-off netlist and SPEF, first with
@@ -347,9 +344,9 @@ holds chains 0 and 1) to ``scan_out[c]``.
 ============================== ========================================== ======
 Item                           Value                                      Run
 ============================== ========================================== ======
-Chains                         8, ``scan_in[7:0]`` to ``scan_out[7:0]``   r22
-Length                         2,404 to 2,405 flops                       r22
-``scan_clk`` insertion, slow   2.426 to 2.899 ns                          r22
+Chains                         8, ``scan_in[7:0]`` to ``scan_out[7:0]``   r24
+Length                         2,404 to 2,405 flops                       r24
+``scan_clk`` insertion, slow   2.425 to 2.899 ns                          r24
 ============================== ========================================== ======
 
 To shift, hold ``scan_mode`` and ``scan_en`` at 1 and both functional clocks
@@ -385,7 +382,7 @@ and the sign-off runs into ``build/handoff``. The partition's views are there
 too, so that you can time the block flat with its netlists and parasitics.
 
 ======================= ================================================= ===========
-View                    What it is for                                    Run r22
+View                    What it is for                                    Run r24
 ======================= ================================================= ===========
 GDS                     the block with its four partitions, for your      present
                         layout, DRC and LVS
@@ -410,8 +407,8 @@ Manifest                the list of the hand-off's files with their       presen
                         sizes and checksums
 ======================= ================================================= ===========
 
-The release notes list every file of the hand-off of release 1.0 with its
-checksum. The manifest of run r22 gives the size and checksum of each of its
+The release notes list every file of the hand-off of releases 1.0 and 1.1
+with its checksum. The manifest of run r24 gives the size and checksum of each of its
 30 files.
 
 The top's Liberty models the partitions by their own views, so a path inside

@@ -1,15 +1,16 @@
 Release notes
 =============
 
-Release 1.1 candidate
----------------------
+Release 1.1
+-----------
 
-Run r22 built release 1.1 with one ``make signoff`` from a clean clone of
-commit 0bceca3 and an empty build folder. It is **not released**. The
-partition signs off and passes its release run, but the top's whole run
-fails sign-off's antenna check on one net, and its release run fails on
-that net and on the mutant score. Release 1.0 below stays the last
-release. The RTL is that of commit c70ce62 in both.
+Release 1.1 of ``dab_sync`` is the block that run r24 built: one
+``make signoff`` from a clean clone of commit ad62f25 with an empty build
+folder. The RTL is that of commit c70ce62, frozen since release 1.0. The
+partition is signed off. The top is released as 1.0 was, with its sign-off
+open on the mutant score alone, which ``signoff/pending`` lists after three
+recorded attempts. A first build of 1.1, run r22, failed sign-off's
+antenna check at the top and was not released (below).
 
 What 1.1 changes
 ~~~~~~~~~~~~~~~~
@@ -17,15 +18,20 @@ What 1.1 changes
 - Every shape of both levels' GDS and LEF lies inside the outline. The
   top's rows no longer touch the die edges, so no cell well or implant, no
   rail and no strap end reaches outside, and the loose VSS box on the south
-  edge is gone (run r20).
+  edge is gone (run r20). The integration notes no longer ask for a
+  clearance around the block.
 - The abstract check fails on any shape outside the die and on any supply
   pin shape that lies on no routed strap. It fails on the files of release
-  1.0 and passes on those of run r22.
+  1.0 and passes on those of run r24.
 - The hand-off SDC of each level and mode is plain SDC, written by the
   timer from the project's constraints on the routed layout, with the port
   budgets' reference registers named. It sources nothing. Read back on the
   hand-off netlist and SPEF, it gives the worst setup and hold slack of the
-  project's constraints in every mode and corner within 1.8 ps (run r22).
+  project's constraints in every mode and corner within 5 ps (1.8 ps
+  at most, run r24).
+- The router's antenna repair at the top counts a partition pin's gate on
+  every layer, as sign-off does (run r23). The top's wiring of 37 nets
+  differs from run r22; its cells and placement are those of run r20.
 - The top's bench runs a full-scale case (``full_scale``), branch 3 alone in
   a guard acquisition clipped at the sample limits. The top now catches 25
   of 30 mutants (run r21).
@@ -37,46 +43,119 @@ What 1.1 changes
   procedures of the tools folder (Tools, section Notes). The databases
   they build are those of release 1.0 byte for byte wherever the floorplan
   did not change (run r20).
+- The partition's layout is that of release 1.0, byte for byte in every
+  results database.
 
-Verdicts of run r22
-~~~~~~~~~~~~~~~~~~~
+Verdicts
+~~~~~~~~
+
+Each level's whole ``signoff run`` and its ``signoff run --release`` of
+run r24 (run record r24 has more of the report lines):
 
 .. code-block:: text
 
    SIGNOFF PASS dab_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF FAIL dab_sync (not signed off): 29 passed; failed: antenna; open: mutants; not applicable: frozen, rebuilt, faults
-   FAIL  antenna      0 of 1 items passed, 70 s
-           fail nets: 1 nets break an antenna rule: net7263 on Metal4 at u_branch3/ctl_freq[6] (ratio 232.89, at most 200.00)
-   OPEN  mutants      1 of 2 items passed, 2237 s
+   SIGNOFF OPEN dab_sync (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   OPEN  mutants      1 of 2 items passed, 2212 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
 
    release:
    SIGNOFF PASS dab_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF FAIL dab_sync (not signed off): 29 passed; failed: mutants, antenna; not applicable: frozen, rebuilt, faults
+   SIGNOFF FAIL dab_sync (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
 
-The net runs from the top to the input ``ctl_freq[6]`` of two partitions.
-At the pin of ``u_branch3`` its Metal4 piece reaches the diode that the
-flow places beside the pin only through Metal5, so the piece stands alone
-while Metal4 is etched. The layout tool's own antenna check passes the
-same layout, so its repair added nothing. Since the run the top's flow
-gives the router sign-off's reading of a partition pin's gate, and the
-rebuilt top passes the antenna check (run r23). The next release run gives
-the verdict with that fix. Every other check of the top
-passes, DRC and LVS among them, and every project check passes at both
-levels. Run record r22 has the figures, the worst paths and the hand-off's
-checksums.
+The partition is signed off and passes its release run. The top is not
+signed off. Its one open item, the mutant score of 25 of 30 against 26,
+stands in ``signoff/pending`` with its cause after three attempts (runs
+r10, r15 and r21), and its release run, which allows nothing pending,
+fails on that item alone. Every other check of the top passes, antenna,
+DRC and LVS among them, and the project's own checks pass at both levels:
+flat timing in both modes at every corner, current density, antennas of
+each level's GDS, reset, scan shift, yield rules, insertion, floorplan,
+the two proofs of the frequency loop, the abstract and the hand-off
+read-backs.
 
-Known weaknesses of the candidate
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+=============================== ======================= =======================
+Figure (run r24)                ``dab_branch``          ``dab_sync``
+=============================== ======================= =======================
+Setup slack, slow corner        +0.754 ns (func)        +0.498 ns (func)
+Hold slack, fast corner         +0.103 ns (func),       +0.058 ns (func),
+                                +0.120 ns (shift)       +0.053 ns (shift)
+Static IR drop (VDD, VSS)       0.097%, 0.027%          0.048%, 0.071%
+Power (workload, typical)       7.79 mW                 51.48 mW, partitions
+                                                        included
+Insertion delay, slow corner    1.552 to 1.659 ns       2.452 to 2.889 ns, flat
+                                (tree stage)            with its partitions
+Cells placed, cell area         39,060, 592,382 um²     31,816, 464,673 um²
+=============================== ======================= =======================
 
-- The top of run r22 fails sign-off's antenna check on one net, so its
-  layout is not for integration. The fix of run r23 has no whole sign-off
-  yet.
-- The top's mutant score is 25 of 30 against 26. No input of the ports
-  reaches the five survivors (run r21).
+Run record r24 has the worst path of each level in each mode and corner,
+the project checks' figures and the hand-off's read-backs.
+
+Views
+~~~~~
+
+Every view of both levels, as listed in the hand-off manifest of run r24.
+The Liberty views are written one corner a session from constraints
+without a driving cell on the clock pins, the SPEF is sign-off's extraction
+at each corner, and the SDC files are plain SDC of each mode.
+
+.. include:: views_1_1.rst
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The README lists the known weaknesses of the release; the ones that matter
+most to integration are these:
+
+- The top's mutant score is 25 of 30 against 26 (pending, README), so the
+  top is not signed off. No input of the ports reaches the five survivors
+  (run r21).
 - The hand-off SDC names one reference register a clock for all three
   corners, where sign-off picks one a corner, so a port path's slack can
-  differ from sign-off's by a few picoseconds (at most 1.8 ps in run r22).
+  differ from sign-off's by a few picoseconds (at most 1.8 ps in run
+  r24).
+- The partition's abstract gives each input's gate area on one layer, as
+  the layout tool writes it, where sign-off counts it on every layer. The
+  top's flow adds the layer-less figure itself (run r23); a chip flow that
+  reads the abstract as written judges the partition pins less strictly
+  than sign-off.
+- No chip router has been run over the block to show the reserved Metal5
+  tracks usable; the abstract's check shows them open.
+- Scan capture is not timed, and no test patterns exist.
+
+Not run
+~~~~~~~
+
+- No chip router has been run over the abstract, and no chip-level timing
+  with these views.
+- Scan capture is not timed, and no test patterns exist.
+- Sign-off's bench took 29.2 to 41.3 s at the top and 28.0 to 35.1 s in
+  the partition over three rounds on an idle machine (run r24). The first
+  round of the top is over the 40 s of sign-off's guide; why the times
+  vary by up to 60% was not looked into.
+- The long regression ran on the release commit and passed (run r24); it
+  lies outside sign-off.
+
+Release 1.1 candidate of run r22
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r22 built 1.1 first, from a clean clone of commit 0bceca3. The
+partition signed off, but the top's whole run failed sign-off's antenna
+check on one net, and it was not released:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dab_sync (not signed off): 29 passed; failed: antenna; open: mutants; not applicable: frozen, rebuilt, faults
+   FAIL  antenna      0 of 1 items passed, 70 s
+           fail nets: 1 nets break an antenna rule: net7263 on Metal4 at u_branch3/ctl_freq[6] (ratio 232.89, at most 200.00)
+
+The net's Metal4 piece at the partition pin ``u_branch3/ctl_freq[6]``
+joins the partition's gate only through Metal5. The router's check read
+the pin's gate on Metal5 alone, as the partition's abstract states it, and
+passed the net, while sign-off counts the gate on every layer. Run r23
+changed the top's global-route stage to give the router sign-off's reading,
+and run r24 is the release run with that fix. Run records r22 and r23 have
+the details.
 
 Release 1.0
 -----------
@@ -139,7 +218,7 @@ The Liberty views are written one corner a session from constraints
 without a driving cell on the clock pins, the SPEF is sign-off's extraction
 at each corner, and the SDC files are the constraints of each mode.
 
-.. include:: release_views.rst
+.. include:: views_1_0.rst
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
