@@ -91,10 +91,12 @@ Each slack of the top at each mode and corner equals run r22's to the
 picosecond; the largest change is 0.03 ps. The top's power includes each
 partition at its own 7.786 mW. The wire length grew by 108 um with the
 rewired nets of run r23. After the run, ``signoff run --only routing
---record`` on this layout renewed the top's wire length in
-``runs/signoff.csv``; the other recorded figures lie within the record
-check's margins and were kept, power among them (51.42 mW recorded, 51.48
-mW in this run).
+--record`` and ``--only power --record`` on this layout, each in the
+release clone, where the partition's own sign-off run lies, renewed the top's wire
+length (2.282 m) and power (51.477 mW, recorded as 51.42 mW since run r19)
+in ``runs/signoff.csv``. The power run counted each partition with its own
+run's 7.786 mW, as the whole run does. The other recorded figures lie
+within the record check's margins and were kept.
 
 Worst paths
 -----------
@@ -274,6 +276,8 @@ Run                     Kind   Simulated              Result Time (s)
 
 A trial of ``.ci/run`` from a clean clone of commit ad62f25 with an empty
 home passed in 14 min 43 s (883 s), beside the partition's sign-off runs.
+A second trial, of commit e8c4804, which adds the release's documents,
+passed in 13 min 54 s (834 s) beside the power record run.
 
 Layout figures
 --------------

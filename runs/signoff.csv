@@ -23,7 +23,7 @@ dab_sync,exceptions,10
 dab_sync,hold_slack_ns,0.053309
 dab_sync,max_delays_ns,4
 dab_sync,period_ns,8.566
-dab_sync,power_mw,51.4201
+dab_sync,power_mw,51.4766
 dab_sync,setup_slack_ns,0.498197
 dab_sync,synth_cells,25918
 dab_sync,timed_endpoints,16667
