@@ -104,8 +104,9 @@ the other.
   ``rdata`` and ``rvalid`` are loaded. ``arready`` rises again in the cycle
   after the R handshake.
 - ``bresp`` and ``rresp`` are OKAY (0) for an address in the register map and
-  SLVERR (2) for any other. A read of an unmapped address returns 0. A write
-  to a read-only register is ignored and answered OKAY.
+  SLVERR (2) for any other, which is 0x44 and above (0x3C and above in
+  release 1.1). A read of an unmapped address returns 0. A write to a
+  read-only register is ignored and answered OKAY.
 - ``wstrb`` selects the bytes written in each register with writable bits.
 
 Register map
@@ -114,7 +115,8 @@ Register map
 ============ =========== ======== ====== ============================================
 Offset       Name        Access   Reset  Fields
 ============ =========== ======== ====== ============================================
-0x00         ID          RO       see    [31:0] 0xDAB50001
+0x00         ID          RO       see    [31:8] block code 0xDAB500, [7:0] revision
+                                         0x02 (0x01 in release 1.1)
 0x04         CTRL        RW       0xF0   [0] run, [7:4] branch_mask, [8] acq_gi,
                                          [9] track
 0x08         FREQ        RW       0      [23:0] host frequency word, signed, 0.1221 Hz
@@ -133,18 +135,47 @@ Offset       Name        Access   Reset  Fields
                                          ``cir_done``
 0x28 - 0x34  PEAK_PWR0-3 RO       0      [31:0] ``cir_peak_pwr`` of branch 0 to 3
 0x38         CARRIERS    RO       0      [10:0] beats sent since the last strobe
+0x3C         CLIP01      RO       0      [15:0] clip count of branch 0, [31:16] clip
+                                         count of branch 1
+0x40         CLIP23      RO       0      [15:0] clip count of branch 2, [31:16] clip
+                                         count of branch 3
 ============ =========== ======== ====== ============================================
+
+The map is that of revision 0x02 (release 1.2). Revision 0x01 (release 1.1)
+has no CLIP01 and CLIP23, and its map ends at CARRIERS.
 
 ``state`` is 0 IDLE, 1 SEARCH, 2 ACQ, 3 FINE, 4 TRACK. ``peak_count``
 counts shared-peak results modulo 16. ``CARRIERS`` counts the beats that have
 left the block since the last beat with ``sym_strobe``, that one included,
 and reads 1,536 once a symbol is complete.
 
+ID holds the block code 0xDAB500 in [31:8] and the revision in [7:0]. It
+reads 0xDAB50002 in release 1.2 and 0xDAB50001 in release 1.1. A driver that
+compares the whole word with 0xDAB50001 rejects release 1.2 and must compare
+the block code only. The revision tells the driver whether CLIP01 and CLIP23
+exist.
+
+A clip count advances by one for each sample of its branch taken with
+``smpN_valid`` high in which I or Q is -2048 (0x800) or +2047 (0x7FF). It
+counts in every state and whether ``branch_mask`` enables the branch or not,
+and wraps modulo 65,536. Only the core reset clears the counts. Writes to
+CLIP01 and CLIP23 are ignored and answered OKAY. To measure clipping over an
+interval, you read the register twice and take the difference of the two
+counts modulo 65,536. The difference is exact while fewer than 65,536 counted
+samples pass between the reads, which is about 32 ms for a branch clipped on
+every sample.
+
+A sample is taken by the pin registers at core edge ``n``, its clip strobe is
+registered at edge ``n + 1`` and the count advances at edge ``n + 2``. A read
+samples the count at the AXI edge after the address handshake, like the other
+core-owned fields. The read includes the sample when that edge is core edge
+``n + 3`` or later, and not when it is edge ``n + 2`` or earlier.
+
 CTRL, FREQ, SOFT and NULL reach the core only through the commit described
 in the design specification, section Configuration. ``load_pending`` shows a
-commit that has not yet been loaded. STATUS, LOOP, PEAK, PRS_CYCLES, PEAK_PWR
-and CARRIERS are owned by the core and read as their reset values while the
-core is in reset.
+commit that has not yet been loaded. STATUS, LOOP, PEAK, PRS_CYCLES, PEAK_PWR,
+CARRIERS, CLIP01 and CLIP23 are owned by the core and read as their reset
+values while the core is in reset.
 
 Where requests meet
 -------------------
@@ -154,6 +185,8 @@ Case                                         Outcome
 ============================================ ==========================================
 A read and a write of one register complete  The read returns the value before the
 their handshakes at the same edge            write.
+A read of CLIP01 or CLIP23 samples a count   The read returns the count before the
+at the edge at which the count advances      edge. The next read includes the sample.
 A host write of 1 to a W1C bit in the cycle  The bit stays set. The update wins.
 in which the core sets it
 A commit and a frame start in the same core  The frame start loads the committed set as
@@ -193,14 +226,15 @@ output can change.
 Reset          During reset                            First cycle after
 ============== ======================================= ======================================
 ``rst_core_n`` ``sb_valid``, ``sym_strobe`` and        A strobe sampled at the first edge
-               ``sb_data`` 0, strobes ignored, core    after R is taken and starts slot 0.
-               status reads reset values, AXI keeps    ``sb_valid`` rises only with data.
+               ``sb_data`` 0, strobes ignored, core    after R is taken and starts slot 0,
+               status reads reset values, clip counts  and a clipped sample then counts.
+               cleared and read 0, AXI keeps           ``sb_valid`` rises only with data.
                answering
 ``rst_axi_n``  ``awready``, ``wready``, ``arready``,   The readies rise after the first edge
                ``bvalid`` and ``rvalid`` low,          after R. A request present then
                ``bresp``, ``rresp`` and ``rdata`` 0,   completes its handshake at the second
                registers at reset values, the core     edge after R.
-               keeps running
+               and the clip counts keep running
 ============== ======================================= ======================================
 
 A transfer in flight when its domain enters reset is dropped. A write whose

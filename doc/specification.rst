@@ -393,6 +393,31 @@ u*u - v*v``, ``B = 2*u*v`` and ``z**4 = (A*A - B*B, 2*A*B)``. The block pulls
 in from a residual of 100 Hz with ``acq_gi`` clear and 500 Hz with it set.
 ``track`` cleared holds ``L``.
 
+Clip counts
+^^^^^^^^^^^
+
+Revision 0x02 of the top (release 1.2) counts, for each branch, the samples
+that drive the converter to full scale, which the host's gain control needs
+in every state and before the block has found a frame. Revision 0x01 (release
+1.1) has no clip counts.
+
+A branch's count advances by one for each sample taken with its
+``smpN_valid`` high in which ``smpN_i`` or ``smpN_q`` is -2048 or +2047. A
+sample with both parts at a limit counts once. The count is 16 bits wide and
+wraps modulo 65,536. Every branch is counted in every state, IDLE included,
+whether ``branch_mask`` enables it or not. The counts take the samples at the
+pins rather than the slots' samples. A second sample in one slot therefore
+counts as well, and the zero sample of a slot without a strobe does not.
+Nothing but the core reset clears a count, and the host has no way to clear
+or preset one.
+
+One compare a branch sits beside the sample pin registers and registers a
+clip strobe. A sample taken by the pin registers at core edge ``n`` sets its
+branch's strobe at edge ``n + 1``, and the count advances at edge ``n + 2``.
+The four strobes run to the counters beside the register file. The interface
+specification, section Register map, gives the registers and how you read
+them.
+
 Configuration
 ^^^^^^^^^^^^^
 
@@ -404,6 +429,9 @@ start (``t = 0`` or ``-D``). A commit or a core reset sets the pending load,
 and the load or an AXI reset clears it. A frame therefore runs on one whole
 configuration, and a configuration that the host is still writing does not
 reach the core (DR-5, review case 3).
+
+The clip counts use no configuration register. A commit or a load does not
+affect them.
 
 Cycle budgets
 -------------
@@ -436,13 +464,14 @@ clock at which its pin is sampled low until the second at which it is
 sampled high. The partitions' ``rst_n`` is the core synchronizer's output,
 held inactive while ``scan_mode`` is 1 (DR-12).
 
-- A core reset alone flushes the datapath, the timebase and frame lock, holds
-  ``sb_valid`` low, ignores sample strobes and sets a pending load. The AXI
-  slave keeps answering, and status owned by the core reads as its reset
-  value.
+- A core reset alone flushes the datapath, the timebase and frame lock,
+  clears the clip counts, holds ``sb_valid`` low, ignores sample strobes and
+  sets a pending load. The AXI slave keeps answering, and status owned by the
+  core, the clip counts included, reads as its reset value.
 - An AXI reset alone returns the slave, the registers and the committed set
   to their reset values, holds all AXI ready and valid outputs low and clears
-  a pending load. The core keeps running on its shadow copies.
+  a pending load. The core keeps running on its shadow copies, and the clip
+  counts keep counting.
 
 Scan and clock gating
 ---------------------
