@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+# Scratch DEF for an ECO route
+
+import argparse
+import sys
+import time
+
+from def_wiring import DefError, Net, Technology, even_boxes, read_sections, regular_shapes, special_path, entries, tokens_of
+
+
+def read_names(path):
+    names = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0].strip()
+            if line:
+                names.append(line)
+    if not names:
+        raise DefError(path + " lists no nets")
+    if len(set(names)) != len(names):
+        raise DefError(path + " lists a net twice")
+    return names
+
+
+def special_entry(net, technology):
+    boxes, vias = regular_shapes(net, technology)
+    header = "    " + net.header(drop=("NONDEFAULTRULE",))
+    wires = []
+    for layer, box in boxes:
+        wires.extend(special_path(layer, part) for part in even_boxes(box))
+    for via, x, y in vias:
+        layer = technology.via_layers[via][0]
+        wires.append("%s 0 ( %d %d ) %s" % (layer, x, y, via))
+    if not wires:
+        return [header + " ;\n"], 0, 0
+    lines = [header + "\n", "      + ROUTED " + wires[0] + "\n"]
+    lines.extend("      NEW " + wire + "\n" for wire in wires[1:])
+    lines[-1] = lines[-1].rstrip("\n") + " ;\n"
+    return lines, len(boxes), len(vias)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold every net but the changed ones as special wiring")
+    parser.add_argument("--def", dest="def_file", required=True, help="patched DEF of the whole design")
+    parser.add_argument("--nets", required=True, help="file of changed net names, one a line")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the others")
+    parser.add_argument("--out", required=True, help="scratch DEF to write")
+    args = parser.parse_args()
+    started = time.time()
+
+    changed = read_names(args.nets)
+    print("Reading %s" % args.def_file)
+    lines, sections, units = read_sections(args.def_file)
+    for needed in ("NETS", "SPECIALNETS"):
+        if needed not in sections:
+            raise DefError("%s has no %s section" % (args.def_file, needed))
+    technology = Technology(args.lef, lines, sections, units)
+
+    # Split the nets into held and changed
+    held_lines = []
+    changed_lines = []
+    found = set()
+    held = boxes = vias = 0
+    for name, _, statement in entries(lines, sections["NETS"]):
+        net = Net(tokens_of(statement))
+        if name in changed:
+            found.add(name)
+            changed_lines.append("    " + net.header() + " ;\n")
+            continue
+        entry, net_boxes, net_vias = special_entry(net, technology)
+        held_lines.extend(entry)
+        held += 1
+        boxes += net_boxes
+        vias += net_vias
+    missing = [name for name in changed if name not in found]
+    if missing:
+        raise DefError("changed nets not in the DEF: " + " ".join(missing[:20]))
+
+    # Write the DEF with the held nets after the original special nets
+    special_start, special_end = sections["SPECIALNETS"]
+    nets_start, nets_end = sections["NETS"]
+    if not special_end < nets_start:
+        raise DefError("SPECIALNETS must come before NETS")
+    special_count = int(lines[special_start].split()[1])
+    with open(args.out, "w") as out:
+        out.writelines(lines[:special_start])
+        out.write("SPECIALNETS %d ;\n" % (special_count + held))
+        out.writelines(lines[special_start + 1:special_end])
+        out.writelines(held_lines)
+        out.writelines(lines[special_end:nets_start])
+        out.write("NETS %d ;\n" % len(changed_lines))
+        out.writelines(changed_lines)
+        out.writelines(lines[nets_end:])
+    print("Held %d nets as special wiring (%d wires, %d vias), left %d changed nets unrouted"
+          % (held, boxes, vias, len(changed_lines)))
+    print("Wrote %s in %.1f s" % (args.out, time.time() - started))
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (DefError, OSError, ValueError, IndexError) as error:
+        print("ERROR: %s" % error, file=sys.stderr)
+        sys.exit(1)
