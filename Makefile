@@ -7,6 +7,7 @@ include mk/current_density.mk
 include mk/antenna.mk
 include mk/handoff.mk
 include mk/regress.mk
+include mk/eco_regress.mk
 include mk/abstract.mk
 
 # Both levels through placement
