@@ -1,6 +1,6 @@
 diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
---- a/tb/dab_sync_tb.sv	2026-12-22 11:47:31.000000000 +0000
-+++ b/tb/dab_sync_tb.sv	2026-12-22 17:08:17.733989677 +0000
+--- a/tb/dab_sync_tb.sv	2026-12-22 11:47:30.000000000 +0000
++++ b/tb/dab_sync_tb.sv	2026-12-22 17:28:38.260085566 +0000
 @@ -19,7 +19,7 @@
    localparam int SOFT_DEPTH = 1 << 18;
    localparam int EXPECT_DEPTH = 64;
@@ -21,7 +21,13 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
  
    // STATUS fields
    localparam int STATUS_LOAD_PENDING = 4;
-@@ -149,6 +151,7 @@
+@@ -144,11 +146,13 @@
+   string test_name;
+   string case_name;
+   string case_dir;
++  string case_root;
+   string restart_case;
+   int unsigned seed;
    int unsigned random_state;
    real period_ns;
    int errors = 0;
@@ -29,7 +35,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
    int beat_mismatches = 0;
    longint cycle = 0;
    longint watchdog_limit = 64'h7FFFFFFFFFFFFFFF;
-@@ -178,6 +181,11 @@
+@@ -178,6 +182,11 @@
    logic [99:0] tail_line;
    int drop_branch = -1;
    int drop_slot;
@@ -41,7 +47,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
  
    // sink and scoreboard
    int sink_mode;
-@@ -233,12 +241,12 @@
+@@ -233,12 +242,12 @@
  
    function automatic void report_error(input string message);
      errors++;
@@ -56,7 +62,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
        $display("error limit reached");
        finish_bench();
      end
-@@ -304,6 +312,20 @@
+@@ -304,6 +313,20 @@
      {smp3_valid, smp3_i, smp3_q} = line[99:75];
    endtask
  
@@ -77,7 +83,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
    // stream one line of samples a slot
    /* verilator lint_off BLKSEQ */
    always @(negedge clk_core) begin : stream
-@@ -315,11 +337,18 @@
+@@ -315,11 +338,18 @@
          line = tail_line;
        else
          line = '0;
@@ -96,7 +102,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      end else begin
        smp0_valid = 1'b0;
        smp1_valid = 1'b0;
-@@ -433,6 +462,59 @@
+@@ -433,6 +463,59 @@
    end
    /* verilator lint_on BLKSEQ */
  
@@ -156,7 +162,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
    // Check every output of a domain at its reset value from the edge at which
    // the domain enters reset up to the first edge after R.
    always @(negedge clk_core) begin
-@@ -702,6 +784,8 @@
+@@ -702,6 +785,8 @@
      response = read_response;
      read_request = 1'b0;
      wait (!read_done);
@@ -165,7 +171,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
    endtask
  
    task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobes,
-@@ -1133,6 +1217,7 @@
+@@ -1133,6 +1218,7 @@
      int fewest;
      run_case();
      measure_prs();
@@ -173,7 +179,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      wait_case_done();
      check_expect_regs();
      check_symbol_beats(-1);
-@@ -1362,6 +1447,8 @@
+@@ -1362,6 +1448,8 @@
      expect_reg("NULL after the AXI reset", REG_NULL, 32'h4);
      expect_reg("COMMIT after the AXI reset", REG_COMMIT, 32'h0);
      expect_reg("STATUS after the AXI reset", REG_STATUS, 32'h4, (32'h1 << STATUS_LOAD_PENDING) | 32'hE);
@@ -182,7 +188,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
  
      // check the acquisition before the core reset
      wait_beat(symbol, first + 800, watchdog_limit);
-@@ -1392,6 +1479,8 @@
+@@ -1392,9 +1480,11 @@
      for (int b = 0; b < 4; b++)
        expect_reg($sformatf("PEAK_PWR%0d during the core reset", b), REG_PEAK_PWR0 + 8'(4 * b), 32'h0);
      expect_reg("CARRIERS during the core reset", REG_CARRIERS, 32'h0);
@@ -190,8 +196,12 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
 +    expect_reg("CLIP23 during the core reset", REG_CLIP23, 32'h0);
  
      // write the next case during the core reset
-     case_dir = {"tests/cases/", restart_case};
-@@ -1429,11 +1518,68 @@
+-    case_dir = {"tests/cases/", restart_case};
++    case_dir = {case_root, "/", restart_case};
+     load_case();
+     watchdog_limit = cycle + longint'(SLOT_CYCLES) * (longint'(sample_count) + 3000);
+     axi_write(REG_CTRL, config_ctrl, 4'hF, response);
+@@ -1429,11 +1519,68 @@
      check_symbol_beats(-1);
    endtask
  
@@ -260,7 +270,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      wait_case_done();
      check_expect_regs();
      check_symbol_beats(-1);
-@@ -1543,9 +1689,9 @@
+@@ -1543,9 +1690,9 @@
      rw_reset[1] = 32'h0;
      rw_reset[2] = 32'h8;
      rw_reset[3] = 32'h4;
@@ -273,7 +283,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      unmapped[3] = 8'h7C;
      unmapped[4] = 8'hC4;
      unmapped[5] = 8'hFC;
-@@ -1563,6 +1709,8 @@
+@@ -1563,6 +1710,8 @@
      for (int b = 0; b < 4; b++)
        expect_reg($sformatf("PEAK_PWR%0d", b), REG_PEAK_PWR0 + 8'(4 * b), 32'h0);
      expect_reg("CARRIERS", REG_CARRIERS, 32'h0);
@@ -282,7 +292,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
  
      // check read-write registers and byte strobes
      $display("cycle %0d: checking read-write registers", cycle);
-@@ -1588,7 +1736,7 @@
+@@ -1588,7 +1737,7 @@
      $display("cycle %0d: checking read-only registers", cycle);
      write_reg(REG_ID, 32'h0);
      expect_reg("ID after a write", REG_ID, ID_VALUE);
@@ -291,7 +301,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
        write_reg(8'(offset), 32'hFFFFFFFF);
        expect_reg($sformatf("0x%02h after a write", offset), 8'(offset), 32'h0);
      end
-@@ -1696,6 +1844,267 @@
+@@ -1696,6 +1845,267 @@
      write_reg(REG_COMMIT, 32'h1);
      wait_load_done(4);
      expect_reg("STATUS.state after run cleared", REG_STATUS, 32'h0, 32'hE);
@@ -559,7 +569,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
    endtask
  
    // write over AXI on scan_clk, with every channel ready at once
-@@ -1844,6 +2253,10 @@
+@@ -1844,6 +2254,10 @@
      tail_line = '0;
      drop_branch = -1;
      drop_slot = -1;
@@ -570,7 +580,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      sink_mode = SINK_HIGH;
      sink_checks = 1'b0;
      sink_hold = 1'b0;
-@@ -1881,6 +2294,8 @@
+@@ -1881,6 +2295,8 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -579,7 +589,19 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      random_state = 32'h9E3779B9 ^ (seed * 32'h01000193);
      if (random_state == 0)
        random_state = 1;
-@@ -1906,6 +2321,7 @@
+@@ -1893,7 +2309,10 @@
+       restart_case = "gi_acq";
+     if ($value$plusargs("case=%s", case_name))
+       $display("note: case %s chosen by plusarg", case_name);
+-    case_dir = {"tests/cases/", case_name};
++    // a patched copy of the tree keeps its cases below the build folder
++    if (!$value$plusargs("case_root=%s", case_root))
++      case_root = "tests/cases";
++    case_dir = {case_root, "/", case_name};
+     if ($value$plusargs("case_dir=%s", case_dir))
+       $display("note: vectors read from %s", case_dir);
+     $display("test %s, seed %0d, clk_core period %f ns", test_name, seed, period_ns);
+@@ -1906,6 +2325,7 @@
        "resets": test_resets();
        "axi_regs": test_axi_regs();
        "scan_mode": test_scan_mode();
