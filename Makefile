@@ -8,6 +8,7 @@ include mk/antenna.mk
 include mk/handoff.mk
 include mk/regress.mk
 include mk/eco_regress.mk
+include tools/eco.mk
 include mk/abstract.mk
 
 # Both levels through placement
@@ -17,14 +18,20 @@ all: place-dab_branch place-dab_sync
 # Checks that CI runs on every landing. They run side by side, because the
 # two levels' mutant runs alone take about 12 minutes each.
 CI_JOBS = 6
-.PHONY: ci ci-checks ci-flow ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-checks ci-flow ci-equivalence ci-early ci-floorplan ci-eco1
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-checks
-ci-checks: test ci-flow ci-equivalence ci-early ci-floorplan
+ci-checks: test ci-flow ci-equivalence ci-early ci-floorplan ci-eco1
 ci-flow: place-dab_branch
 ci-equivalence: equivalence-dab_branch
 ci-early: early-dab_branch early-dab_sync
 ci-floorplan: check-floorplan-dab_branch
+
+# ECO 1 in the patched copy: the model's self-tests, and sign-off's lock,
+# design and bench checks of the changed top
+ci-eco1: eco1-design
+	cd $(ECO1_COPY) && python3 -m pytest -q model
+	$(SIGNOFF) run signoff/dab_sync_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/function_dab_sync_eco1
 
 # Function: model self-tests, the engine's unit testbench, and sign-off's
 # bench, coverage and mutants at both levels
