@@ -280,3 +280,17 @@ check-handoff-sdc-fault:
 	grep -q "^FAIL  worst hold slack" $(SDC_FAULT)/copy/readback.log
 	grep -qx "SDC READBACK FAIL: dab_branch in func at slow_1p08V_125C, 1 checks failed" $(SDC_FAULT)/copy/readback.log
 	@echo "The SDC read-back failed on the lowered hold budget, as it must"
+
+# Scan shift and four-state reset simulation of the top after ECO 1: the
+# changed layout's chains through the partition's netlist, which
+# check-scan-dab_branch writes first, and the patched copy's RTL
+.PHONY: check-scan-dab_sync-eco1 check-reset-x-eco1
+check-scan-dab_sync-eco1: LEVEL_RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco1
+check-scan-dab_sync-eco1:
+	test -s $(CHECKS)/scan_dab_branch/dab_branch.v
+	$(call scan_run,dab_sync,$(CHECKS)/scan_dab_sync_eco1,$(ECO1_RESULTS)/6_final.def)
+
+check-reset-x-eco1: RESET_X_SOURCES += rtl/top/clip_counts.sv
+check-reset-x-eco1: eco1-design
+	$(call reset_x_run,$(ECO1_COPY),$(CHECKS)/reset_x_eco1)
+	grep -qx "RESET X PASS" $(CHECKS)/reset_x_eco1/run.log

@@ -2,7 +2,9 @@
 # Design description of a patched copy
 
 import argparse
+import filecmp
 import json
+import os
 
 
 def main():
@@ -15,8 +17,15 @@ def main():
         design = json.load(handle)
     prefix = args.copy.rstrip("/") + "/"
 
-    # Point every source, bench and document path into the copy
-    design["files"] = [prefix + path for path in design["files"]]
+    # Keep the root's path for a source that no patch changes, so that the
+    # partition's RTL stays the one its own sign-off judged; point the rest
+    # into the copy
+    def source(path):
+        if os.path.exists(path) and filecmp.cmp(path, prefix + path, shallow=False):
+            return path
+        return prefix + path
+
+    design["files"] = [source(path) for path in design["files"]]
     design["inc"] = [prefix + path for path in design["inc"]]
     bench = design["bench"]
     bench["files"] = [prefix + path for path in bench["files"]]
