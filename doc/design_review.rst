@@ -348,3 +348,88 @@ drop, the bank mapping of DR-10 and the north-south crossings of the band.
      - documents check
      - fixed
 
+
+Review of ECO 1
+---------------
+
+The change of release 1.2 (clip counts, revision 0x02) was reviewed against
+the requirements and the layout of release 1.1 before the change list was
+written. The runs named below are those of run r25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 20 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - ECO-1
+     - The router moves wires of untouched nets and clock trunks even when
+       they are fixed, so more nets are rerouted than the change lists and
+       the clock insertion of 1.1 shifts.
+     - serious
+     - The changed nets are routed in a scratch session from the DEF with
+       every other net held as special wiring, and their wiring is spliced
+       back. Nets whose metal blocks a new cell are released and counted.
+       The nets that cross the arm's top edge are never released.
+     - ``frozen`` check and its goals on the change figures (run r25);
+       the splice's own check of every held net
+     - frozen passes; insertion not measured again
+   * - ECO-2
+     - A per-lane clear would need ``s_axi_wstrb[3]``, which 1.1 never
+       reads, and a new flop on ``clk_axi``.
+     - serious
+     - The counts have no write path. Only the core reset clears them.
+     - ``structure`` and ``equiv`` of the ECO's configuration (run r25)
+     - passes
+   * - ECO-3
+     - One write-one-to-clear mask would serve STATUS and both count
+       registers, so a clear of one register clears bits of another.
+     - moderate
+     - No clear request exists for the counts.
+     - ``axi_regs`` (STATUS clears unchanged, writes to both count
+       registers ignored)
+     - passes
+   * - ECO-4
+     - A read followed by a clear loses the samples counted between the
+       two.
+     - moderate
+     - The counts wrap modulo 65,536 and the host takes differences of
+       reads.
+     - ``full_scale``, ``workload`` and ``prs_freq`` (two reads in
+       mid-traffic against the model); ``clip_wrap`` in the long regression
+     - passes
+   * - ECO-5
+     - A rebuilt SPEF carries its date and a yield report its build folder,
+       so no rebuild matches their checksums byte for byte.
+     - minor
+     - The partition's database, LEF, netlist and Liberty are stated
+       identical. The SPEF and yield reports differ only in those lines.
+     - checksums of a clean rebuild in the release record
+     - not run
+   * - ECO-6
+     - A driver that compares the whole ID with 0xDAB50001 rejects the new
+       revision.
+     - minor
+     - ID is split into the block code (bits 31:8) and the revision (bits
+       7:0). The release notes name the change.
+     - ``axi_regs`` and ``scan_mode`` (ID reads 0xDAB50002)
+     - passes
+   * - ECO-7
+     - A read-only register with a write action surprises software.
+     - minor
+     - Writes to CLIP01 and CLIP23 are ignored and answered OKAY.
+     - ``axi_regs`` (writes to both registers)
+     - passes
+   * - ECO-8
+     - The GDS header carries its write time, so a clean rebuild gives the
+       same size with another checksum and integration can't check a
+       rebuild against the manifest.
+     - minor
+     - Hand-off views written without time stamps or build paths, or a
+       second checksum that leaves them out.
+     - manifest compared with a clean rebuild
+     - open, not run for 1.2

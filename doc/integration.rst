@@ -370,9 +370,33 @@ Register map
 ------------
 
 The register map is frozen with the RTL at commit c70ce62 and is specified in
-the interface specification, section Register map. The slave decodes byte
-addresses 0x00 to 0x38, and ``ID`` at 0x00 reads 0xDAB50001. Any other address
-is answered with SLVERR.
+the interface specification, section Register map. In release 1.1 the slave
+decodes byte addresses 0x00 to 0x38, and ``ID`` at 0x00 reads 0xDAB50001. Any
+other address is answered with SLVERR.
+
+Release 1.2 (revision 0x02, not yet released) adds two read-only registers
+of clip counts and answers SLVERR from 0x44:
+
+========== ======= ============================================ ==========
+Register   Address Content                                      Reset
+========== ======= ============================================ ==========
+``CLIP01`` 0x3C    branch 0's count in [15:0], branch 1's in    0
+                   [31:16]
+``CLIP23`` 0x40    branch 2's count in [15:0], branch 3's in    0
+                   [31:16]
+``ID``     0x00    block code 0xDAB500 in [31:8], revision in   0xDAB50002
+                   [7:0]
+========== ======= ============================================ ==========
+
+A count advances for each valid sample of its branch with I or Q at full
+scale, in every state, and wraps modulo 65,536, so your driver should take
+differences of two reads. Writes to both registers are ignored and answered
+OKAY. Only the core reset clears the counts. A driver that compares the
+whole ``ID`` with 0xDAB50001 rejects revision 0x02: compare bits 31:8 with
+0xDAB500 and read the revision from bits 7:0.
+
+The views of release 1.2 have not been written. Until they are, the views
+below are those of release 1.1.
 
 Hand-off views
 --------------

@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 1.2 candidate
+---------------------
+
+Release 1.2 adds ECO 1 to release 1.1: a 16-bit count of full-scale samples
+for each branch, read in ``CLIP01`` (0x3C) and ``CLIP23`` (0x40), and
+``ID`` split into block code and revision 0x02. SLVERR now starts at 0x44.
+The RTL, bench, model and cases of 1.1 are unchanged in the tree, and the
+change stands as patches in ``eco/``. The layout change is made on the
+routed top of 1.1 by ``make eco1`` and adds 382 cells. Not one start cell is
+moved, removed or resized. The partition is unchanged. 1.2 is **not
+released**, because its top does not sign off.
+
+Verdicts of run r25, which ran in a working copy and not from a clean clone:
+
+.. code-block:: text
+
+   SIGNOFF PASS dab_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL dab_sync_eco1 (not signed off): 28 passed; failed: mutants, gatesim, levels, record
+
+The levels check of the changed top passed in a later run (``--only
+lock,design,levels``) once the ECO's design description named the
+partition's RTL from the tree's root.
+
+Weaknesses and open items:
+
+- Gate simulation of the changed netlist fails four runs from one random
+  start (a bank-arbiter assertion in a partition after 900 us). The cause
+  is not known.
+- The mutant score is 80% (24 of 30), against 85%. The new survivor, bit
+  14 of branch 1's count stuck at 0, is caught only by the long regression.
+- No whole run with ``--record`` was made, so the record check fails.
+- The clock insertion of the changed top was not measured again, and its
+  views, parasitics, hand-off, flat timing and strict antenna deck were not
+  run. No view of 1.2 has a checksum, and time-stamp-free views were not
+  written.
+- No ``make signoff`` ran from a clean clone.
+
 Release 1.1
 -----------
 

@@ -94,3 +94,4 @@ r24,dab_sync,3_place,0.000,0.000,0.059,not routed,not routed,436521,0.429,r24_re
 r24,dab_sync,4_cts,0.000,0.000,0.150,not routed,not routed,449077,0.441,r24_release.rst
 r24,dab_sync,5_1_grt,0.000,0.000,0.124,0,not routed,456372,0.449,r24_release.rst
 r24,dab_sync,6_final,0.000,0.000,0.077,0,0,456372,0.449,r24_release.rst
+r25,dab_sync_eco1,6_final,,,,,0,,,r25_eco1.rst
