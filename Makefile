@@ -90,6 +90,14 @@ doc/images/%.png: $(BUILD)/%/checked.done flow/scripts/picture.tcl FORCE
 	  openroad -gui -exit flow/scripts/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 	test -s $@
 
+# The changed top with the cells of ECO 1 highlighted
+doc/images/dab_sync_eco1.png: $(ECO1_WORK)/layout.done flow/scripts/eco_picture.tcl
+	PICTURE_LEFS="$(PICTURE_LEFS_dab_sync)" PICTURE_DEF=$(ECO1_RESULTS)/6_final.def \
+	  PICTURE_CELLS="eco1_* u_clip_counts.* u_sample_ports.clip_strobe*" \
+	  PICTURE_OUT=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit flow/scripts/eco_picture.tcl > $(ECO1_WORK)/picture.log 2>&1
+	test -s $@
+
 # Global-route congestion map of the top, from its database after global
 # routing, routed again in the picture's session with every track
 CONGESTION = $(BUILD)/dab_sync/congestion

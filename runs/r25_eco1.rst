@@ -133,3 +133,16 @@ table. The changed top's views, parasitics and hand-off were not written,
 and neither flat timing, the current-density check nor the strict antenna
 deck ran on it. The DRC result of this run is given in the README once the
 run ends. No ``make signoff`` ran from a clean clone.
+
+Picture
+-------
+
+.. image:: ../doc/images/dab_sync_eco1.png
+   :width: 360
+   :alt: Changed top with the new cells highlighted
+
+The new cells of run r25 are highlighted on the changed top
+(``make doc/images/dab_sync_eco1.png``): the compares and strobes at the
+band's west edge, the repeaters along the band and down the south arm, the
+counters beside the register file and the read-data multiplexers at the
+arm's foot.
