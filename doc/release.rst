@@ -37,6 +37,11 @@ Weaknesses and open items:
   run. No view of 1.2 has a checksum, and time-stamp-free views were not
   written.
 - No ``make signoff`` ran from a clean clone.
+- Why the top's bench took 41.3 s in one of three idle rounds of run r24
+  was not looked into. The changed top's bench took 26 s to 34 s in the
+  runs of run r25, which ran beside other work.
+- The ECO route keeps copies of the reserved-track and partition gate-area
+  loops of the top's flow scripts rather than sharing them.
 
 Release 1.1
 -----------
