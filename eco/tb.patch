@@ -1,6 +1,6 @@
 diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
 --- a/tb/dab_sync_tb.sv	2026-12-22 11:47:30.000000000 +0000
-+++ b/tb/dab_sync_tb.sv	2026-12-22 17:28:38.260085566 +0000
++++ b/tb/dab_sync_tb.sv	2026-12-22 20:28:56.672832375 +0000
 @@ -19,7 +19,7 @@
    localparam int SOFT_DEPTH = 1 << 18;
    localparam int EXPECT_DEPTH = 64;
@@ -301,7 +301,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
        write_reg(8'(offset), 32'hFFFFFFFF);
        expect_reg($sformatf("0x%02h after a write", offset), 8'(offset), 32'h0);
      end
-@@ -1696,6 +1845,267 @@
+@@ -1696,6 +1845,317 @@
      write_reg(REG_COMMIT, 32'h1);
      wait_load_done(4);
      expect_reg("STATUS.state after run cleared", REG_STATUS, 32'h0, 32'hE);
@@ -322,8 +322,8 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
 +
 +  // Chosen clipped samples in IDLE and in SEARCH with three branches
 +  // disabled, a read at each side of the edge at which a count advances,
-+  // writes to both registers, and each reset alone with samples at full
-+  // scale on every slot.
++  // counts past 49,152, writes to both registers, and each reset alone with
++  // samples at full scale on every slot.
 +  task automatic check_clip_counts();
 +    localparam logic [24:0] ZERO = {1'b1, 24'h0};
 +    int base;
@@ -389,6 +389,9 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
 +      expect_reg($sformatf("0x%02h after the sample that met a read", address), address, earlier + 32'h0001_0001);
 +    end
 +
++    // take every count past 49,152
++    clip_long_burst();
++
 +    // write both registers, which must keep their counts
 +    $display("cycle %0d: checking writes to the clip counts", cycle);
 +    read_reg(REG_CLIP01, clip01);
@@ -426,6 +429,53 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
 +    for (int b = 0; b < 4; b++)
 +      clip_from[b] = -1;
 +    stream_on = 1'b0;
++  endtask
++
++  // Strobe clipped samples on every branch at every edge between the
++  // stream's own strobes, so that bits 14 and 15 of each count rise within a
++  // short run. Each extra strobe in a slot counts, and the zero samples of
++  // the stream's strobes must not.
++  task automatic clip_long_burst();
++    localparam int SEGMENT_EDGES = 4096;
++    localparam int SEGMENTS = 13;
++    logic [31:0] start [2];
++    logic [31:0] data;
++    logic [15:0] added;
++    logic [31:0] expected [2];
++    longint slot_edges;
++    read_reg(REG_CLIP01, start[0]);
++    read_reg(REG_CLIP23, start[1]);
++    @(negedge clk_core);
++    burst_line = clip_line(full_scale_field(0), full_scale_field(1), full_scale_field(2), full_scale_field(3));
++    burst_from = cycle + 2;
++    burst_to = burst_from + longint'(SEGMENT_EDGES * SEGMENTS) - 1;
++    $display("cycle %0d: clipped samples on every branch at edges %0d to %0d", cycle, burst_from, burst_to);
++
++    // read both counts near the end of each segment, then step the codes
++    for (int s = 1; s <= SEGMENTS; s++) begin
++      skip_cycles(int'(burst_from + longint'(SEGMENT_EDGES * s) - 48 - cycle));
++      read_reg(REG_CLIP01, data);
++      $display("cycle %0d: CLIP01 = 0x%08h sampled at edge %0d", cycle, data, read_sample_edge);
++      read_reg(REG_CLIP23, data);
++      $display("cycle %0d: CLIP23 = 0x%08h sampled at edge %0d", cycle, data, read_sample_edge);
++      burst_line = clip_line(full_scale_field(s), full_scale_field(s + 1), full_scale_field(s + 2),
++                             full_scale_field(s + 3));
++    end
++    while (cycle <= burst_to)
++      @(negedge clk_core);
++
++    // count every burst edge but the stream's
++    slot_edges = (burst_to - stream_base) / longint'(SLOT_CYCLES)
++                 - (burst_from - 1 - stream_base) / longint'(SLOT_CYCLES);
++    added = 16'(burst_to - burst_from + 1 - slot_edges);
++    for (int r = 0; r < 2; r++) begin
++      expected[r] = {start[r][31:16] + added, start[r][15:0] + added};
++      if (expected[r][31:30] != 2'b11 || expected[r][15:14] != 2'b11)
++        report_error($sformatf("burst of %0d clipped samples leaves 0x%08h, short of bits 14 and 15", added,
++                               expected[r]));
++    end
++    expect_reg($sformatf("CLIP01 after %0d clipped samples", added), REG_CLIP01, expected[0]);
++    expect_reg($sformatf("CLIP23 after %0d clipped samples", added), REG_CLIP23, expected[1]);
 +  endtask
 +
 +  // Reset the AXI domain alone while clipped samples arrive, with a read of
@@ -569,7 +619,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
    endtask
  
    // write over AXI on scan_clk, with every channel ready at once
-@@ -1844,6 +2254,10 @@
+@@ -1844,6 +2304,10 @@
      tail_line = '0;
      drop_branch = -1;
      drop_slot = -1;
@@ -580,7 +630,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      sink_mode = SINK_HIGH;
      sink_checks = 1'b0;
      sink_hold = 1'b0;
-@@ -1881,6 +2295,8 @@
+@@ -1881,6 +2345,8 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -589,7 +639,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      random_state = 32'h9E3779B9 ^ (seed * 32'h01000193);
      if (random_state == 0)
        random_state = 1;
-@@ -1893,7 +2309,10 @@
+@@ -1893,7 +2359,10 @@
        restart_case = "gi_acq";
      if ($value$plusargs("case=%s", case_name))
        $display("note: case %s chosen by plusarg", case_name);
@@ -601,7 +651,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      if ($value$plusargs("case_dir=%s", case_dir))
        $display("note: vectors read from %s", case_dir);
      $display("test %s, seed %0d, clk_core period %f ns", test_name, seed, period_ns);
-@@ -1906,6 +2325,7 @@
+@@ -1906,6 +2375,7 @@
        "resets": test_resets();
        "axi_regs": test_axi_regs();
        "scan_mode": test_scan_mode();
