@@ -1,6 +1,6 @@
 diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
 --- a/tb/dab_sync_tb.sv	2026-12-22 11:47:30.000000000 +0000
-+++ b/tb/dab_sync_tb.sv	2026-12-22 20:28:56.672832375 +0000
++++ b/tb/dab_sync_tb.sv	2026-12-22 21:01:47.456415651 +0000
 @@ -19,7 +19,7 @@
    localparam int SOFT_DEPTH = 1 << 18;
    localparam int EXPECT_DEPTH = 64;
@@ -171,7 +171,32 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
    endtask
  
    task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobes,
-@@ -1133,6 +1218,7 @@
+@@ -907,13 +992,20 @@
+     return -1;
+   endfunction
+ 
+-  // Reset both domains at the start. The pins are low from time zero, so
+-  // both domains are in reset from the second edge of their clocks.
++  // Reset both domains at the start. The pins are high for the first two
++  // AXI edges and then fall, so that each synchronized reset falls at a clock
++  // edge. From a random power-up state a synchronized reset can start low,
++  // and a two-state simulator then never applies the asynchronous reset of a
++  // register whose clock gate is closed.
+   task automatic reset_both();
++    rst_core_n = 1'b1;
++    rst_axi_n = 1'b1;
++    repeat (2) @(posedge clk_axi);
++    axi_point();
+     rst_core_n = 1'b0;
+     rst_axi_n = 1'b0;
+-    core_reset_from = 2;
+-    axi_quiet_from = 3;
++    core_reset_from = cycle + 2;
++    axi_quiet_from = cycle + 3;
+     axi_quiet_to = 64'h7FFFFFFFFFFFFFFF;
+     core_reset_to = 64'h7FFFFFFFFFFFFFFF;
+     repeat (8) axi_point();
+@@ -1133,6 +1225,7 @@
      int fewest;
      run_case();
      measure_prs();
@@ -179,7 +204,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      wait_case_done();
      check_expect_regs();
      check_symbol_beats(-1);
-@@ -1362,6 +1448,8 @@
+@@ -1362,6 +1455,8 @@
      expect_reg("NULL after the AXI reset", REG_NULL, 32'h4);
      expect_reg("COMMIT after the AXI reset", REG_COMMIT, 32'h0);
      expect_reg("STATUS after the AXI reset", REG_STATUS, 32'h4, (32'h1 << STATUS_LOAD_PENDING) | 32'hE);
@@ -188,7 +213,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
  
      // check the acquisition before the core reset
      wait_beat(symbol, first + 800, watchdog_limit);
-@@ -1392,9 +1480,11 @@
+@@ -1392,9 +1487,11 @@
      for (int b = 0; b < 4; b++)
        expect_reg($sformatf("PEAK_PWR%0d during the core reset", b), REG_PEAK_PWR0 + 8'(4 * b), 32'h0);
      expect_reg("CARRIERS during the core reset", REG_CARRIERS, 32'h0);
@@ -201,7 +226,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      load_case();
      watchdog_limit = cycle + longint'(SLOT_CYCLES) * (longint'(sample_count) + 3000);
      axi_write(REG_CTRL, config_ctrl, 4'hF, response);
-@@ -1429,11 +1519,68 @@
+@@ -1429,11 +1526,68 @@
      check_symbol_beats(-1);
    endtask
  
@@ -270,7 +295,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      wait_case_done();
      check_expect_regs();
      check_symbol_beats(-1);
-@@ -1543,9 +1690,9 @@
+@@ -1543,9 +1697,9 @@
      rw_reset[1] = 32'h0;
      rw_reset[2] = 32'h8;
      rw_reset[3] = 32'h4;
@@ -283,7 +308,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      unmapped[3] = 8'h7C;
      unmapped[4] = 8'hC4;
      unmapped[5] = 8'hFC;
-@@ -1563,6 +1710,8 @@
+@@ -1563,6 +1717,8 @@
      for (int b = 0; b < 4; b++)
        expect_reg($sformatf("PEAK_PWR%0d", b), REG_PEAK_PWR0 + 8'(4 * b), 32'h0);
      expect_reg("CARRIERS", REG_CARRIERS, 32'h0);
@@ -292,7 +317,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
  
      // check read-write registers and byte strobes
      $display("cycle %0d: checking read-write registers", cycle);
-@@ -1588,7 +1737,7 @@
+@@ -1588,7 +1744,7 @@
      $display("cycle %0d: checking read-only registers", cycle);
      write_reg(REG_ID, 32'h0);
      expect_reg("ID after a write", REG_ID, ID_VALUE);
@@ -301,7 +326,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
        write_reg(8'(offset), 32'hFFFFFFFF);
        expect_reg($sformatf("0x%02h after a write", offset), 8'(offset), 32'h0);
      end
-@@ -1696,6 +1845,317 @@
+@@ -1696,6 +1852,317 @@
      write_reg(REG_COMMIT, 32'h1);
      wait_load_done(4);
      expect_reg("STATUS.state after run cleared", REG_STATUS, 32'h0, 32'hE);
@@ -619,7 +644,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
    endtask
  
    // write over AXI on scan_clk, with every channel ready at once
-@@ -1844,6 +2304,10 @@
+@@ -1844,6 +2311,10 @@
      tail_line = '0;
      drop_branch = -1;
      drop_slot = -1;
@@ -630,7 +655,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      sink_mode = SINK_HIGH;
      sink_checks = 1'b0;
      sink_hold = 1'b0;
-@@ -1881,6 +2345,8 @@
+@@ -1881,6 +2352,8 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -639,7 +664,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      random_state = 32'h9E3779B9 ^ (seed * 32'h01000193);
      if (random_state == 0)
        random_state = 1;
-@@ -1893,7 +2359,10 @@
+@@ -1893,7 +2366,10 @@
        restart_case = "gi_acq";
      if ($value$plusargs("case=%s", case_name))
        $display("note: case %s chosen by plusarg", case_name);
@@ -651,7 +676,7 @@ diff -ruN a/tb/dab_sync_tb.sv b/tb/dab_sync_tb.sv
      if ($value$plusargs("case_dir=%s", case_dir))
        $display("note: vectors read from %s", case_dir);
      $display("test %s, seed %0d, clk_core period %f ns", test_name, seed, period_ns);
-@@ -1906,6 +2375,7 @@
+@@ -1906,6 +2382,7 @@
        "resets": test_resets();
        "axi_regs": test_axi_regs();
        "scan_mode": test_scan_mode();
