@@ -111,18 +111,39 @@ doc/images/dab_sync_congestion.png: $(BUILD)/dab_sync/grt.done flow/scripts/cong
 	  openroad -gui -exit -threads 2 flow/scripts/congestion_picture.tcl > $(CONGESTION)/picture.log 2>&1
 	test -s $@ && test -s $(CONGESTION)/congestion.csv
 
-# Every level to GDS, the whole sign-off of each level, the project's own
-# checks and the hand-off views. The partition's sign-off starts once its
-# views are written and runs beside the top's layout. The top's sign-off
-# counts each partition's power from the partition's run, so it follows that
-# run, and the checks that read only the layout run beside both. Every part
-# runs, and the target fails if any part fails.
+# Release 1.2: every level to GDS, ECO 1 on the routed top, the whole
+# sign-off of the partition and of the changed top, the project's own checks
+# on the changed layout and its hand-off views. The partition's sign-off
+# starts once its views are written. The top's sign-off counts each
+# partition's power from the partition's run, so it follows that run, and the
+# checks that read only the layout run beside both. Every part runs, and the
+# target fails if any part fails.
 SIGNOFF_JOBS = 4
+ECO1_LAYOUT_CHECKS = check-reset-x-eco1 check-scan-dab_sync check-yield-dab_branch check-yield-dab_sync check-antenna-dab_sync
+
+.PHONY: signoff signoff-eco1-parts eco1-layout-checks eco1-after
+signoff:
+	rm -f $(BUILD)/signoff/*.failed
+	status=0; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-eco1-parts || status=1; \
+	for failed in $(BUILD)/signoff/*.failed; do test -e $$failed && { echo "Failed: $$(basename $$failed .failed)"; status=1; }; done; \
+	exit $$status
+
+signoff-eco1-parts: signoff-dab_branch signoff-dab_sync_eco1 eco1-layout-checks eco1-after
+
+eco1-layout-checks: eco1 views-dab_branch
+	$(MAKE) -k TOP_VARIANT=eco1 $(ECO1_LAYOUT_CHECKS)
+
+eco1-after: signoff-dab_branch signoff-dab_sync_eco1
+	$(MAKE) -k TOP_VARIANT=eco1 check-flat-timing check-current-density handoff
+
+# Release 1.1's whole sign-off of the routed top before the ECO, with the
+# project's checks and hand-off of that layout
 LAYOUT_CHECKS = check-reset-x $(foreach level,$(LEVELS),check-scan-$(level) check-yield-$(level) check-insertion-$(level)) \
   $(ANTENNA_LEVELS) check-floorplan check-estimate-start check-cordic-stop
 
-.PHONY: signoff signoff-parts signoff-dab_branch signoff-dab_sync signoff-after layout-checks
-signoff:
+.PHONY: signoff-base signoff-parts signoff-dab_branch signoff-dab_sync signoff-after layout-checks
+signoff-base:
 	rm -f $(BUILD)/signoff/*.failed
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-parts || status=1; \

@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-CHECKS = $(BUILD)/checks
+CHECKS = $(BUILD)/checks$(if $(filter-out base,$(TOP_VARIANT)),_$(TOP_VARIANT))
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 MEMORY_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 MEMORY_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -20,13 +20,14 @@ SLOW_dab_branch = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 SLOW_dab_sync = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS_dab_sync),$(MEMORY_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib) \
   $(BRANCH_RESULTS)/dab_branch_slow.lib
-LEVEL_RESULTS = $(BUILD)/$(1)/$(call RESULTS,$(1))
+LEVEL_RESULTS = $(call FINAL_RESULTS,$(1))
 
 .PHONY: checks check-faults
 checks: check-reset-x $(foreach level,$(LEVELS),check-scan-$(level) check-yield-$(level) check-insertion-$(level)) \
   check-flat-timing check-current-density $(addprefix check-antenna-,$(LEVELS)) check-estimate-start check-cordic-stop
 check-faults: check-floorplan-fault check-reset-x-fault check-estimate-start-fault check-cordic-stop-fault check-scan-fault check-yield-fault check-insertion-fault check-flat-timing-fault \
-  check-current-density-fault check-antenna-fault check-handoff-fault check-handoff-sdc-fault check-abstract-fault
+  check-current-density-fault check-antenna-fault check-handoff-fault check-handoff-sdc-fault check-abstract-fault \
+  check-plain-gds-fault
 
 # Four-state reset simulation of the top
 RESET_X_SOURCES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/branch/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -294,3 +295,21 @@ check-reset-x-eco1: RESET_X_SOURCES += rtl/top/clip_counts.sv
 check-reset-x-eco1: eco1-design
 	$(call reset_x_run,$(ECO1_COPY),$(CHECKS)/reset_x_eco1)
 	grep -qx "RESET X PASS" $(CHECKS)/reset_x_eco1/run.log
+
+# Cut the partition's hand-off GDS short of its end, and give its first
+# record a wrong length: the copy without time stamps must stop on both
+PLAIN_GDS_FAULT = $(CHECKS)/plain_gds_fault
+
+.PHONY: check-plain-gds-fault
+check-plain-gds-fault:
+	@mkdir -p $(PLAIN_GDS_FAULT)
+	head -c 1000000 $(HANDOFF)/dab_branch/dab_branch.gds > $(PLAIN_GDS_FAULT)/cut.gds
+	! python3 scripts/write_plain_gds.py --gds $(PLAIN_GDS_FAULT)/cut.gds --out $(PLAIN_GDS_FAULT)/cut_plain.gds \
+	  | tee $(PLAIN_GDS_FAULT)/cut.rpt
+	grep -q "^FAIL .* does not fit the stream\|^FAIL .* record header cut\|^FAIL .* no ENDLIB" $(PLAIN_GDS_FAULT)/cut.rpt
+	python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[0:2] = b'\xff\xff'; open(sys.argv[2], 'wb').write(data)" \
+	  $(HANDOFF)/dab_branch/dab_branch.gds $(PLAIN_GDS_FAULT)/long.gds
+	! python3 scripts/write_plain_gds.py --gds $(PLAIN_GDS_FAULT)/long.gds --out $(PLAIN_GDS_FAULT)/long_plain.gds \
+	  | tee $(PLAIN_GDS_FAULT)/long.rpt
+	grep -q "^FAIL .* does not fit the stream" $(PLAIN_GDS_FAULT)/long.rpt
+	@echo "The GDS copy stopped on the cut stream and on the wrong record length, as it must"

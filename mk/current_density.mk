@@ -1,7 +1,7 @@
 # Supply grid current density
 
-CURRENT_DENSITY_RUN_dab_branch = $(BUILD)/signoff/dab_branch
-CURRENT_DENSITY_RUN_dab_sync = $(BUILD)/signoff/dab_sync
+CURRENT_DENSITY_RUN_dab_branch = $(call SIGNOFF_RUN,dab_branch)
+CURRENT_DENSITY_RUN_dab_sync = $(call SIGNOFF_RUN,dab_sync)
 CURRENT_DENSITY_NETS = VDD VSS
 CURRENT_DENSITY_TECH = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 

@@ -1,7 +1,7 @@
 # Flat timing of the top with its partitions
 
-FLAT_TOP_DIR = $(BUILD)/signoff/dab_sync
-FLAT_BRANCH_DIR = $(BUILD)/signoff/dab_branch
+FLAT_TOP_DIR = $(call SIGNOFF_RUN,dab_sync)
+FLAT_BRANCH_DIR = $(call SIGNOFF_RUN,dab_branch)
 FLAT_INSTANCES = u_branch0 u_branch1 u_branch2 u_branch3
 FLAT_INSERTION_LIMIT = $(INSERTION_LIMIT_dab_sync)
 FLAT_ANNOTATED_SHARE = 99.5

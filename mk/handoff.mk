@@ -1,12 +1,11 @@
 # Hand-off records and read-back
 
-HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_WORK = $(HANDOFF)_work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_NAME_slow_1p08V_125C = slow
 VIEW_NAME_typ_1p20V_25C = typ
 VIEW_NAME_fast_1p32V_m40C = fast
 ROUTED_DEF = $(call LEVEL_RESULTS,$(1))/6_final.def
-SIGNOFF_RUN = $(BUILD)/signoff/$(1)
 PIN_ORDER = $(HANDOFF)/dab_sync/dab_sync.pins.csv
 INSERTION_TABLE = $(HANDOFF)/insertion.csv
 HANDOFF_TOLERANCE = 1.0
@@ -162,7 +161,7 @@ report-port-registers: $(BUILD)/dab_sync/gds.done
 .PHONY: report-sram-loads
 report-sram-loads: $(BUILD)/dab_branch/parasitics.done $(BUILD)/dab_sync/parasitics.done
 	for level in $(LEVELS); do \
-	  $(call ORFS,$$level) run RUN_SCRIPT=$(CURDIR)/scripts/report_sram_loads.tcl REPORT_DB=$(BUILD)/$$level/$(call RESULTS,$$level)/6_final.odb \
+	  $(call ORFS,$$level) run RUN_SCRIPT=$(CURDIR)/scripts/report_sram_loads.tcl REPORT_DB=$(call FINAL_RESULTS,$$level)/6_final.odb \
 	    REPORT_SDC=$(CURDIR)/constraints/$$level.func.sdc REPORT_SPEF=$(BUILD)/signoff/parasitics_$$level/parasitics/slow_1p08V_125C.spef \
 	    RUN_LOG_NAME_STEM=sram_loads | grep "^SRAM outputs"; \
 	done

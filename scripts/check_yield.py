@@ -45,7 +45,7 @@ def write_reports(folder, level, layout):
         lines = [
             f"Yield rule      {RULES[entry['rule']]}",
             f"Level           {level}",
-            f"Layout          {layout}",
+            f"Layout          {Path(layout).name}",
             f"Checked         {entry['checked']}",
             f"Count           {entry['count']}",
             f"Failing         {entry['failing']}",
