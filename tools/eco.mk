@@ -7,7 +7,7 @@
 
 ECO1_WORK = $(ECO1_BUILD)/layout
 ECO1_RESULTS = $(BUILD)/dab_sync/results/ihp-sg13g2/dab_sync/eco1
-ECO1_START = $(TOP_RESULTS)
+ECO1_START = $(BUILD)/dab_sync/$(call RESULTS,dab_sync)
 ECO1_TRACKED = $(shell git ls-files rtl tb model tests design.json constraints)
 
 # Rows where the south arm meets the band: every net whose upright wiring

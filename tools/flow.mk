@@ -13,6 +13,17 @@ SHELL = /bin/bash
 LEVELS = dab_branch dab_sync
 BUILD = $(CURDIR)/build
 RESULTS = results/ihp-sg13g2/$(1)/base
+
+# Top variant that the views, hand-off and layout checks read: the release's
+# routed top (base) or the top after an ECO (eco1), which has a sign-off
+# configuration, parasitics, state files and hand-off folder of its own
+TOP_VARIANT = base
+VARIANT = $(if $(filter dab_sync,$(1)),$(TOP_VARIANT),base)
+CONFIG_NAME = $(1)$(if $(filter-out base,$(call VARIANT,$(1))),_$(TOP_VARIANT))
+STATE = $(BUILD)/$(1)$(if $(filter-out base,$(call VARIANT,$(1))),/$(TOP_VARIANT))
+FINAL_RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(call VARIANT,$(1))
+LAYOUT_DONE = $(if $(filter-out base,$(call VARIANT,$(1))),$(BUILD)/$(TOP_VARIANT)/layout/layout.done,$(BUILD)/$(1)/gds.done)
+SIGNOFF_RUN = $(BUILD)/signoff/$(call CONFIG_NAME,$(1))
 BRANCH_RESULTS = $(BUILD)/dab_branch/$(call RESULTS,dab_branch)
 BRANCH_VIEWS = $(BRANCH_RESULTS)/dab_branch.lef $(BRANCH_RESULTS)/dab_branch_slow.lib $(BRANCH_RESULTS)/dab_branch_fast.lib $(BRANCH_RESULTS)/dab_branch_typ.lib
 
@@ -149,15 +160,17 @@ $(foreach level,$(LEVELS),$(foreach stage,$(REPORT_STAGES),$(eval $(call report_
 
 # Parasitics of a routed level, extracted by sign-off alone at each corner,
 # for its timing views and the hand-off
-PARASITICS = $(BUILD)/signoff/parasitics_$(1)/parasitics
+PARASITICS = $(BUILD)/signoff/parasitics_$(call CONFIG_NAME,$(1))/parasitics
 CORNER_slow = slow_1p08V_125C
 CORNER_typ = typ_1p20V_25C
 CORNER_fast = fast_1p32V_m40C
 
 define parasitics_rules
-$(BUILD)/$(1)/parasitics.done: $(BUILD)/$(1)/gds.done $(if $(filter dab_sync,$(1)),$(BUILD)/dab_branch/views.done)
-	@echo "Parasitics of $(1)"
-	$(SIGNOFF) run signoff/$(1).toml --only parasitics --out $(BUILD)/signoff/parasitics_$(1) > $(BUILD)/$(1)/parasitics.log
+$(call STATE,$(1))/parasitics.done: $(call LAYOUT_DONE,$(1)) $(if $(filter dab_sync,$(1)),$(BUILD)/dab_branch/views.done)
+	@echo "Parasitics of $(call CONFIG_NAME,$(1))"
+	@mkdir -p $(call STATE,$(1))
+	$(SIGNOFF) run signoff/$(call CONFIG_NAME,$(1)).toml --only parasitics --out $(BUILD)/signoff/parasitics_$(call CONFIG_NAME,$(1)) \
+	  > $(call STATE,$(1))/parasitics.log
 	for corner in $(CORNER_slow) $(CORNER_typ) $(CORNER_fast); do test -s $(call PARASITICS,$(1))/$$$$corner.spef; done
 	touch $$@
 endef
@@ -169,17 +182,17 @@ $(foreach level,$(LEVELS),$(eval $(call parasitics_rules,$(level))))
 VIEW_SOURCE = 6_final
 
 define write_views
-	grep -v '^ *set_driving_cell' $(SDC_$(1)) > $(BUILD)/$(1)/views.sdc
+	grep -v '^ *set_driving_cell' $(SDC_$(1)) > $(call STATE,$(1))/views.sdc
 	for corner in slow fast typ; do \
-	  $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SDC=$(BUILD)/$(1)/views.sdc \
+	  $(call ORFS,$(1)) FLOW_VARIANT=$(call VARIANT,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SDC=$(call STATE,$(1))/views.sdc \
 	    VIEW_SPEF=$(call PARASITICS,$(1))/$$(case $$corner in slow) echo $(CORNER_slow);; typ) echo $(CORNER_typ);; fast) echo $(CORNER_fast);; esac).spef \
 	    RUN_LOG_NAME_STEM=views_$$corner > /dev/null; \
 	done
 endef
 
 # Partition views and layout for the top, from the routed partition
-$(BUILD)/dab_branch/views.done: $(BUILD)/dab_branch/parasitics.done $(SDC_dab_branch) flow/scripts/write_views.tcl
+$(BUILD)/dab_branch/views.done: $(call STATE,dab_branch)/parasitics.done $(SDC_dab_branch) flow/scripts/write_views.tcl
 	@echo "Views of dab_branch"
 	$(call write_views,dab_branch)
 	cp $(BRANCH_RESULTS)/6_final.gds $(BRANCH_RESULTS)/dab_branch.gds
@@ -188,38 +201,37 @@ $(BUILD)/dab_branch/views.done: $(BUILD)/dab_branch/parasitics.done $(SDC_dab_br
 # Hand-off views of the top, from its routed database, and the views of
 # both levels gathered with their extracted parasitics. mk/handoff.mk adds
 # the SDC, pin order, yield reports, insertion table and manifest, and reads
-# the views back.
-TOP_RESULTS = $(BUILD)/dab_sync/$(call RESULTS,dab_sync)
-HANDOFF = $(BUILD)/handoff
+# the views back. The GDS and SPEF lose their time stamps on the way, so that
+# a rebuild gives the manifest's checksums.
+TOP_RESULTS = $(call FINAL_RESULTS,dab_sync)
+HANDOFF = $(BUILD)/handoff$(if $(filter-out base,$(TOP_VARIANT)),_$(TOP_VARIANT))
 
-$(BUILD)/dab_sync/views.done: $(BUILD)/dab_sync/parasitics.done $(SDC_dab_sync) flow/scripts/write_views.tcl flow/scripts/write_handoff_netlist.tcl
-	@echo "Views of dab_sync"
+$(call STATE,dab_sync)/views.done: $(call STATE,dab_sync)/parasitics.done $(SDC_dab_sync) flow/scripts/write_views.tcl flow/scripts/write_handoff_netlist.tcl
+	@echo "Views of $(call CONFIG_NAME,dab_sync)"
 	$(call write_views,dab_sync)
-	$(call ORFS,dab_sync) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_handoff_netlist.tcl \
+	$(call ORFS,dab_sync) FLOW_VARIANT=$(TOP_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_handoff_netlist.tcl \
 	  NETLIST_SOURCE=$(VIEW_SOURCE) NETLIST_OUT=$(TOP_RESULTS)/dab_sync.v RUN_LOG_NAME_STEM=handoff_netlist > /dev/null
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/dab_sync.gds
 	touch $@
 
 .PHONY: views-dab_branch views-dab_sync handoff handoff-views
 views-dab_branch: $(BUILD)/dab_branch/views.done
-views-dab_sync: $(BUILD)/dab_sync/views.done
+views-dab_sync: $(call STATE,dab_sync)/views.done
 
 handoff: handoff-views handoff-readback
 	@echo "Hand-off of both levels in $(HANDOFF), listed in $(HANDOFF)/manifest.csv"
 
 handoff-views: views-dab_branch views-dab_sync
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dab_branch $(HANDOFF)/dab_sync
-	cp $(addprefix $(BRANCH_RESULTS)/dab_branch,.gds .lef _slow.lib _fast.lib _typ.lib) $(HANDOFF)/dab_branch
+	cp $(addprefix $(BRANCH_RESULTS)/dab_branch,.lef _slow.lib _fast.lib _typ.lib) $(HANDOFF)/dab_branch
+	python3 scripts/write_plain_gds.py --gds $(BRANCH_RESULTS)/dab_branch.gds --out $(HANDOFF)/dab_branch/dab_branch.gds
 	$(call ORFS,dab_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_handoff_netlist.tcl \
 	  NETLIST_SOURCE=$(VIEW_SOURCE) NETLIST_OUT=$(HANDOFF)/dab_branch/dab_branch.v RUN_LOG_NAME_STEM=handoff_netlist > /dev/null
-	cp $(addprefix $(TOP_RESULTS)/dab_sync,.gds .lef .v _slow.lib _fast.lib _typ.lib) $(HANDOFF)/dab_sync
-	for level in $(LEVELS); do \
-	  for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	    spef=$(BUILD)/signoff/parasitics_$$level/parasitics/$$corner.spef; \
-	    test -s $$spef || { echo "No extracted parasitics of $$level at $$corner"; exit 1; }; \
-	    cp $$spef $(HANDOFF)/$$level/$$level.$$corner.spef; \
-	  done; \
-	done
+	cp $(addprefix $(TOP_RESULTS)/dab_sync,.lef .v _slow.lib _fast.lib _typ.lib) $(HANDOFF)/dab_sync
+	python3 scripts/write_plain_gds.py --gds $(TOP_RESULTS)/dab_sync.gds --out $(HANDOFF)/dab_sync/dab_sync.gds
+	$(foreach level,$(LEVELS),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
+	  test -s $(call PARASITICS,$(level))/$(corner).spef || { echo "No extracted parasitics of $(level) at $(corner)"; exit 1; }; \
+	  sed '1,20s/^\*DATE .*/*DATE ""/' $(call PARASITICS,$(level))/$(corner).spef > $(HANDOFF)/$(level)/$(level).$(corner).spef;))
 	ls -l $(HANDOFF)/*
 
 # Floorplan and scan check of a placed level
