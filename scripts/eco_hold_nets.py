@@ -79,6 +79,9 @@ def main():
     parser.add_argument("--cells", help="new cells' and pins' boxes, one 'cell|pin name x1 y1 x2 y2' a line in DEF units")
     parser.add_argument("--window", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"),
                         help="area in um whose upright signal wiring is released too")
+    parser.add_argument("--upper-window", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"), action="append",
+                        help="box in um whose Metal4 signal wiring is released, so that a clock net can take a track "
+                             "there; may be given more than once")
     parser.add_argument("--protected", help="file of nets that are never released")
     parser.add_argument("--released", help="file to list the nets released for pin access")
     args = parser.parse_args()
@@ -95,6 +98,7 @@ def main():
             raise DefError("%s has no %s section" % (args.def_file, needed))
     technology = Technology(args.lef, lines, sections, units)
     window = [tuple(int(round(value * units)) for value in args.window)] if args.window else []
+    upper_window = [tuple(int(round(value * units)) for value in box) for box in args.upper_window or []]
 
     # Split the nets into held and changed
     held_lines = []
@@ -112,6 +116,12 @@ def main():
         if window and name not in changed and name not in protected and net.property("USE") != "CLOCK" \
                 and overlaps([box for layer, box in regular_shapes(net, technology)[0]
                               if layer in ("Metal2", "Metal3")], window, 0):
+            released.append(name)
+            changed.append(name)
+        # Release the Metal4 signal wiring beside a clock pin whose track
+        # over the pin it takes
+        if upper_window and name not in changed and name not in protected and net.property("USE") != "CLOCK" \
+                and overlaps([box for layer, box in regular_shapes(net, technology)[0] if layer == "Metal4"], upper_window, 0):
             released.append(name)
             changed.append(name)
         if name in changed:

@@ -17,7 +17,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # Bounds from the change list: its 382 new cells and no other, no start
 # cell removed, resized or moved, and its 382 new and 167 changed nets
-# rerouted with at most 300 more whose wires blocked a new cell
+# rerouted with at most 301 more that the route releases, whose wires
+# block a new cell or its pins, lie where the strobes enter the arm, or
+# take the Metal4 track over a clock buffer's input
 [[goal]]
 figure = "cells_added"
 min = 382
@@ -37,7 +39,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 849
+max = 850
 
 [[mode]]
 name = "func"

@@ -2,6 +2,7 @@
 
 set_thread_count 4
 source $::env(ECO_ROUTE_COMMANDS)
+source $::env(LAYOUT_COMMANDS)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -101,12 +102,54 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_global_routing_layer_adjustment $layer 0.0
 }
 
-# Route the changed nets. The held wires fill most gcells where the arm
+# Keep the changed clock nets above the leaf level on Metal4 and Metal5, as
+# the full route does. Such a net drives only buffers and clock gates.
+set upper_nets {}
+foreach net $changed_nets {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set upper 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate|mux2|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} {
+      set upper 0
+      break
+    }
+  }
+  if {$upper} {
+    lappend upper_nets [$net getName]
+  }
+}
+if {[llength $upper_nets]} {
+  route_on_layers Metal4-Metal5 [get_nets $upper_nets]
+}
+puts "Routing [llength $upper_nets] changed clock nets above the leaf level on Metal4 and Metal5"
+
+# Route the changed nets, the upper clock nets first so that they get the
+# Metal4 track over each pin. The held wires fill most gcells where the arm
 # meets the band, and a single edge there can end one track over, which
 # the detailed router clears, so global congestion is allowed.
 global_route_on_tracks -verbose -allow_congestion -congestion_report_file $::env(ECO_REPORTS_DIR)/eco_congestion.rpt
-detailed_route_in_place -bottom_routing_layer Metal2 -top_routing_layer Metal5 -or_seed $::env(OR_SEED) \
+detailed_route_in_place $upper_nets -bottom_routing_layer Metal2 -top_routing_layer Metal5 -or_seed $::env(OR_SEED) \
   -output_drc $::env(ECO_REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# Route the upper clock nets again with the other changed nets in place. In
+# the first pass one found the Metal4 track over a pin taken and reached it
+# by a jog on Metal3, which the clock layer rule forbids.
+if {[llength $upper_nets]} {
+  foreach name $upper_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route_in_place $upper_nets -bottom_routing_layer Metal2 -top_routing_layer Metal5 -or_seed $::env(OR_SEED) \
+    -output_drc $::env(ECO_REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  puts "Routed [llength $upper_nets] changed clock nets above the leaf level again"
+}
 
 # Check antennas on the changed nets
 set antenna_nets 0
