@@ -16,9 +16,17 @@ ECO1_TRACKED = $(shell git ls-files rtl tb model tests design.json constraints)
 ECO1_CROWDED = 1266.24 1141 1386.24 1142
 ECO1_WINDOW = 1340 1136 1372 1162
 
+# Clock buffer inputs on a rerouted clock net whose Metal4 track an off-grid
+# signal wire of 1.1 takes, one a leaf buffer in the band and one a new
+# count clock driver: those wires are released, so that the clock net
+# reaches each pin from Metal4 as the clock layer rule asks
+ECO1_LEAF_PIN = 1308.5 470.0 1309.0 471.0
+ECO1_DRIVER_PIN = 1293.0 353.4 1293.4 354.0
+
 ECO1_ENV = TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   ADDITIONAL_LEFS="$(SRAM_LEFS) $(BRANCH_RESULTS)/dab_branch.lef" FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
-  ECO_ROUTE_COMMANDS=$(CURDIR)/tools/eco_route_commands.tcl METAL5_TRACK_OFFSET=0.21 RESERVED_TRACK_OFFSET=0 \
+  ECO_ROUTE_COMMANDS=$(CURDIR)/tools/eco_route_commands.tcl LAYOUT_COMMANDS=$(CURDIR)/$(LAYOUT_COMMANDS) \
+  METAL5_TRACK_OFFSET=0.21 RESERVED_TRACK_OFFSET=0 \
   PARTITION_WIDTH=1266.24 PARTITION_HEIGHT=1141.56 ARM_WIDTH=120.0 BAND_HEIGHT=370.44 OR_SEED=1 \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 
@@ -48,10 +56,10 @@ $(ECO1_BUILD)/synth/dab_sync.v: $(ECO1_BUILD)/copy.done tools/synth.tcl
 # final stages
 ECO1_SCRIPTS = scripts/eco_protect_nets.py scripts/gen_eco1_changes.tcl flow/scripts/eco_edit.tcl scripts/eco_hold_nets.py \
   flow/scripts/eco_route.tcl tools/eco_route_commands.tcl scripts/eco_splice.py scripts/def_wiring.py flow/scripts/eco_import.tcl \
-  flow/scripts/padding.tcl
+  flow/scripts/padding.tcl $(LAYOUT_COMMANDS)
 
 $(ECO1_WORK)/inputs.hash: $(BUILD)/dab_sync/gds.done FORCE
-	$(call content_hash,$@,$(ECO1_SCRIPTS) $(ECO1_START)/6_final.def $(ECO1_START)/scan_chains.txt,$(ECO1_CROWDED) $(ECO1_WINDOW))
+	$(call content_hash,$@,$(ECO1_SCRIPTS) $(ECO1_START)/6_final.def $(ECO1_START)/scan_chains.txt,$(ECO1_CROWDED) $(ECO1_WINDOW) $(ECO1_LEAF_PIN) $(ECO1_DRIVER_PIN))
 
 $(ECO1_WORK)/layout.done: $(ECO1_WORK)/inputs.hash
 	@echo "ECO 1 on the routed top"
@@ -72,7 +80,8 @@ $(ECO1_WORK)/layout.done: $(ECO1_WORK)/inputs.hash
 	grep -E "^(Added|Kept|Restored)|DPL-9537" $(ECO1_WORK)/edit.log
 	python3 scripts/eco_hold_nets.py --def $(ECO1_WORK)/edit.def --nets $(ECO1_WORK)/route_nets.txt \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cells $(ECO1_WORK)/new_cells.txt --protected $(ECO1_WORK)/protected.txt \
-	  --window $(ECO1_WINDOW) --released $(ECO1_WORK)/released.txt --out $(ECO1_WORK)/scratch.def
+	  --window $(ECO1_WINDOW) --upper-window $(ECO1_LEAF_PIN) \
+	  --upper-window $(ECO1_DRIVER_PIN) --released $(ECO1_WORK)/released.txt --out $(ECO1_WORK)/scratch.def
 	$(ECO1_ENV) ECO_SCRATCH_DEF=$(ECO1_WORK)/scratch.def ECO_ROUTED_DEF=$(ECO1_WORK)/routed.def ECO_REPORTS_DIR=$(ECO1_WORK) \
 	  $(LAYPNR) -exit -no_init flow/scripts/eco_route.tcl > $(ECO1_WORK)/route.log 2>&1 \
 	  || (tail -20 $(ECO1_WORK)/route.log; exit 1)

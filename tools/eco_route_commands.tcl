@@ -8,10 +8,13 @@ proc global_route_on_tracks {args} {
   global_route {*}$args -keep_to_tracks
 }
 
-# Route the changed nets in detail without new cells. An antenna fault is
-# cured by metal bridges alone, because a diode or repeater would be a new
-# instance that the splice into the patched DEF can't carry. No timing is
-# loaded in the scratch session.
-proc detailed_route_in_place {args} {
+# Route the changed nets in detail without new cells, the given nets ahead
+# of the rest. An antenna fault is cured by metal bridges alone, because a
+# diode or repeater would be a new instance that the splice into the patched
+# DEF can't carry. No timing is loaded in the scratch session.
+proc detailed_route_in_place {first_nets args} {
+  if {[llength $first_nets]} {
+    lappend args -first_nets $first_nets
+  }
   detailed_route {*}$args -bridge_antennas -no_timing
 }
