@@ -28,3 +28,18 @@ dab_sync,setup_slack_ns,0.498197
 dab_sync,synth_cells,25918
 dab_sync,timed_endpoints,16667
 dab_sync,wire_length_um,2.282e+06
+dab_sync_eco1,bench_carriers_per_symbol,1536
+dab_sync_eco1,bench_prs_cycles,26474
+dab_sync_eco1,cell_area_um2,473540
+dab_sync_eco1,core_area_um2,7.01592e+06
+dab_sync_eco1,die_area_um2,7.03851e+06
+dab_sync_eco1,excepted_endpoints,8
+dab_sync_eco1,exceptions,10
+dab_sync_eco1,hold_slack_ns,0.054948
+dab_sync_eco1,max_delays_ns,4
+dab_sync_eco1,period_ns,8.566
+dab_sync_eco1,power_mw,52.0258
+dab_sync_eco1,setup_slack_ns,0.490448
+dab_sync_eco1,synth_cells,26118
+dab_sync_eco1,timed_endpoints,17007
+dab_sync_eco1,wire_length_um,2.34132e+06
