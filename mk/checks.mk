@@ -313,3 +313,22 @@ check-plain-gds-fault:
 	  | tee $(PLAIN_GDS_FAULT)/long.rpt
 	grep -q "^FAIL .* does not fit the stream" $(PLAIN_GDS_FAULT)/long.rpt
 	@echo "The GDS copy stopped on the cut stream and on the wrong record length, as it must"
+
+# Worst setup and hold paths through ECO 1's cells in the functional mode,
+# on the changed top's netlist and parasitics from its sign-off run
+ECO1_PATH_CELLS = eco1_* u_clip_counts.* u_sample_ports.clip_strobe*
+ECO1_PATH_RUNS = setup-slow_1p08V_125C hold-fast_1p32V_m40C
+ECO1_SIGNOFF_RUN = $(BUILD)/signoff/dab_sync_eco1
+eco_path_check = $(firstword $(subst -, ,$(1)))
+eco_path_corner = $(lastword $(subst -, ,$(1)))
+
+.PHONY: report-eco1-paths
+report-eco1-paths:
+	@mkdir -p $(CHECKS)/eco1_paths
+	$(foreach run,$(ECO1_PATH_RUNS),CHECK_CORNER=$(call eco_path_corner,$(run)) CHECK_PATH=$(call eco_path_check,$(run)) \
+	  CHECK_CELLS="$(ECO1_PATH_CELLS)" CHECK_PATH_COUNT=5 CHECK_SDC=constraints/dab_sync.func.sdc \
+	  CHECK_LIBERTY="$(LIBERTY_$(call eco_path_corner,$(run))) $(BRANCH_RESULTS)/dab_branch_$(VIEW_NAME_$(call eco_path_corner,$(run))).lib" \
+	  CHECK_NETLIST=$(ECO1_SIGNOFF_RUN)/layout/final.v CHECK_SPEF=$(ECO1_SIGNOFF_RUN)/parasitics/$(call eco_path_corner,$(run)).spef \
+	  $(CHECK_TIMER) scripts/report_eco_paths.tcl > $(CHECKS)/eco1_paths/$(run).rpt 2>&1 \
+	  && grep -q "^ECO PATHS DONE" $(CHECKS)/eco1_paths/$(run).rpt || { tail -5 $(CHECKS)/eco1_paths/$(run).rpt; exit 1; };)
+	@head -20 $(CHECKS)/eco1_paths/setup-slow_1p08V_125C.rpt
