@@ -354,7 +354,7 @@ Review of ECO 1
 
 The change of release 1.2 (clip counts, revision 0x02) was reviewed against
 the requirements and the layout of release 1.1 before the change list was
-written. The runs named below are those of run r25.
+written. The runs named below are those of runs r25 to r27.
 
 .. list-table::
    :header-rows: 1
@@ -375,9 +375,11 @@ written. The runs named below are those of run r25.
        every other net held as special wiring, and their wiring is spliced
        back. Nets whose metal blocks a new cell are released and counted.
        The nets that cross the arm's top edge are never released.
-     - ``frozen`` check and its goals on the change figures (run r25);
-       the splice's own check of every held net
-     - frozen passes; insertion not measured again
+     - ``frozen`` check and its goals on the change figures (runs r25 to
+       r27); the splice's own check of every held net; the insertion table
+       of the changed top against 1.1's (run r26)
+     - passes: 827 nets rerouted against a bound of 850; the mean
+       insertion moved by 20 ps on ``clk_core`` and 50 ps on ``clk_axi``
    * - ECO-2
      - A per-lane clear would need ``s_axi_wstrb[3]``, which 1.1 never
        reads, and a new flop on ``clk_axi``.
@@ -406,10 +408,12 @@ written. The runs named below are those of run r25.
      - A rebuilt SPEF carries its date and a yield report its build folder,
        so no rebuild matches their checksums byte for byte.
      - minor
-     - The partition's database, LEF, netlist and Liberty are stated
-       identical. The SPEF and yield reports differ only in those lines.
-     - checksums of a clean rebuild in the release record
-     - not run
+     - The hand-off SPEF is written with an empty date and the yield
+       reports name the layout without its folder. The partition's LEF,
+       netlist, Liberty and SDC views equal 1.1's byte for byte.
+     - the manifest of the clean rebuild of run r27 against that of run
+       r26, and against 1.1's manifest of run r24
+     - passes
    * - ECO-6
      - A driver that compares the whole ID with 0xDAB50001 rejects the new
        revision.
@@ -429,7 +433,8 @@ written. The runs named below are those of run r25.
        same size with another checksum and integration can't check a
        rebuild against the manifest.
      - minor
-     - Hand-off views written without time stamps or build paths, or a
-       second checksum that leaves them out.
-     - manifest compared with a clean rebuild
-     - open, not run for 1.2
+     - The hand-off GDS is copied with the time fields of the library and of
+       every cell cleared (``scripts/write_plain_gds.py``), which stops on a
+       cut or malformed stream (``make check-plain-gds-fault``).
+     - the manifest of the clean rebuild of run r27 against that of run r26
+     - passes

@@ -8,16 +8,17 @@ one macro. This guide tells you how to place it, feed it, clock it, reset it,
 test it and connect its ports. The ports and registers themselves are
 specified in the interface specification.
 
-This guide describes release 1.1, built by run r24 with one ``make signoff``
-from a clean clone of commit ad62f25. The RTL is frozen at commit c70ce62.
-Since release 1.0 (run r19) the top's rows are kept off the die edges (run
-r20), so the top's cells and wiring moved, and the router's antenna repair
-reads the partitions' pins as sign-off does (run r23), which rewired 37 top
-nets. The partition's layout is the same as in release 1.0. Every measured
-figure names the run that made it, and the figures of the layout, the
-sign-off and the hand-off checks come from run r24. The partition's
-sign-off passes. The top's ends in SIGNOFF OPEN on its mutant score alone
-(25 of 30 caught against 26); every check of the layout passes.
+This guide describes release 1.2, built by run r27 with one ``make signoff``
+from a clean clone of commit 6ff4677. Release 1.2 is release 1.1 with ECO 1
+made on its routed top: two registers of clip counts and the revision 0x02
+in ``ID`` (Register map). The ECO added 382 cells in free sites and
+rerouted 827 nets. It moved, removed or resized no cell of 1.1 and changed
+no pin, so the outline, pins, supplies, reserved tracks and partitions
+below are those of release 1.1 (run r24). The partition is unchanged, and
+its LEF, netlist, Liberty and SDC views are those of 1.1 byte for byte.
+Every measured figure names the run that made it. The partition's
+sign-off passes. The changed top's ends in SIGNOFF OPEN on its mutant score
+alone (25 of 30 caught against 26); every check of the layout passes.
 
 Outline and origin
 ------------------
@@ -100,7 +101,7 @@ TopMetal2 assumed at sign-off      horizontal, 145.92 um apart for each net,   r
                                    VDD at y = 72.96 + 145.92 k um, VSS at
                                    y = 145.92 + 145.92 k um
 Feed points at sign-off            652 (VDD), 666 (VSS), at every crossing     r24
-Static IR drop, top                0.048% (VDD), 0.071% (VSS), limit 1.0%      r24
+Static IR drop, top                0.048% (VDD), 0.074% (VSS), limit 1.0%      r27
 Static IR drop, partition          0.097% (VDD), 0.027% (VSS), limit 1.0%,     r24
                                    fed at its TopMetal1 pins
 Static IR drop, partition as the   at most 0.099% (VDD) and 0.028% (VSS),      r24
@@ -194,10 +195,12 @@ derate too. Work out the added delay at the slow, typical and fast corners.
 Your delay cannot hit all three exactly, and what it misses at a corner is
 skew between the block and its neighbours, which your timing must cover.
 Apply the same delay to ``clk_core`` and ``clk_axi``, set from ``clk_core``,
-which clocks 19,086 of the block's 19,258 sinks (run r24). The block's own
+which clocks 19,154 of the block's 19,326 sinks (run r27). The block's own
 trees already bring ``clk_axi`` to ``clk_core`` (run r08). For example, where the
-neighbours' insertion is T at the slow corner, you add T - 2.313 ns ahead of
-both pins at that corner (run r24).
+neighbours' insertion is T at the slow corner, you add T - 2.333 ns ahead of
+both pins at that corner (run r27). ECO 1 moved the mean by 20 ps at the
+slow corner from release 1.1's 2.313 ns (run r24), so a tree matched to 1.1
+needs that much less added delay.
 
 The table gives the insertion from each clock pin to every flop and SRAM
 clock pin, partitions included, timed flat with sign-off's extracted
@@ -208,43 +211,45 @@ partition's own figures are those of its clock pin ``clk``.
 ============== ============ ======= ====== ======== ========= ======== ======
 Level          Clock        Corner  Sinks  Min (ns) Mean (ns) Max (ns) Run
 ============== ============ ======= ====== ======== ========= ======== ======
-``dab_sync``   ``clk_core`` slow    19,086 2.192    2.313     2.608    r24
-``dab_sync``   ``clk_core`` typical 19,086 1.406    1.485     1.645    r24
-``dab_sync``   ``clk_core`` fast    19,086 0.954    1.013     1.108    r24
-``dab_sync``   ``clk_axi``  slow    172    2.468    2.479     2.500    r24
-``dab_sync``   ``clk_axi``  typical 172    1.545    1.554     1.566    r24
-``dab_sync``   ``clk_axi``  fast    172    1.053    1.061     1.068    r24
-``dab_branch`` ``clk``      slow    4,026  1.468    1.554     1.656    r24
-``dab_branch`` ``clk``      typical 4,026  0.937    1.000     1.073    r24
-``dab_branch`` ``clk``      fast    4,026  0.633    0.683     0.744    r24
+``dab_sync``   ``clk_core`` slow    19,154 2.210    2.333     2.719    r27
+``dab_sync``   ``clk_core`` typical 19,154 1.418    1.499     1.704    r27
+``dab_sync``   ``clk_core`` fast    19,154 0.963    1.023     1.131    r27
+``dab_sync``   ``clk_axi``  slow    172    2.515    2.529     2.548    r27
+``dab_sync``   ``clk_axi``  typical 172    1.572    1.582     1.593    r27
+``dab_sync``   ``clk_axi``  fast    172    1.070    1.078     1.084    r27
+``dab_branch`` ``clk``      slow    4,026  1.468    1.554     1.656    r27
+``dab_branch`` ``clk``      typical 4,026  0.937    1.000     1.073    r27
+``dab_branch`` ``clk``      fast    4,026  0.633    0.683     0.744    r27
 ============== ============ ======= ====== ======== ========= ======== ======
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C, SRAMs at -55 C). The 5.1 ns limit is held at the slow corner
 by two checks. The flat timing check (``make check-flat-timing``), with a
-late derate of 5% and an ``sg13g2_buf_2`` at each clock pin, gives 2.452 to
-2.889 ns for ``clk_core`` and 2.624 to 2.657 ns for ``clk_axi`` (run r24).
-The insertion check (``make check-insertion-dab_sync``) reads the clock tree
-database with placement parasitics and adds the partition's own worst
-arrival at each partition clock pin. For the top's own sinks it gives 2.446
-to 2.576 ns on ``clk_core`` and 2.569 to 2.593 ns on ``clk_axi`` (run r24).
+late derate of 5% and an ``sg13g2_buf_2`` at each clock pin, gives 2.474 to
+3.009 ns for ``clk_core`` and 2.673 to 2.708 ns for ``clk_axi`` (run r27).
+The latest ``clk_core`` sinks are ECO 1's count flops. The insertion check
+(``make check-insertion-dab_sync``) reads the clock tree database of 1.1
+with placement parasitics and adds the partition's own worst arrival at
+each partition clock pin. For the top's own sinks it gave 2.446 to 2.576 ns
+on ``clk_core`` and 2.569 to 2.593 ns on ``clk_axi`` (run r24). It does not
+see the ECO's leaves, which the flat check times.
 
 The Liberty views carry the latency as each clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The hand-off read-back
 check (``make handoff``) loads each view in a fresh session and compares
-these with the table above. Every one agrees within 0.07%, against a
+these with the table above. Every one agrees within 0.08%, against a
 tolerance of 1%:
 
 ============ ======= ============= ============= ============= ============= ======
 Clock        Corner  View min (ns) Table min     View max (ns) Table max     Run
                                    (ns)                        (ns)
 ============ ======= ============= ============= ============= ============= ======
-``clk_core`` slow    2.1929        2.1920        2.6082        2.6082        r24
-``clk_core`` typical 1.4064        1.4056        1.6455        1.6455        r24
-``clk_core`` fast    0.9548        0.9541        1.1079        1.1079        r24
-``clk_axi``  slow    2.4683        2.4683        2.5001        2.5001        r24
-``clk_axi``  typical 1.5449        1.5449        1.5664        1.5664        r24
-``clk_axi``  fast    1.0531        1.0531        1.0684        1.0685        r24
+``clk_core`` slow    2.2106        2.2097        2.7188        2.7188        r27
+``clk_core`` typical 1.4187        1.4179        1.7044        1.7044        r27
+``clk_core`` fast    0.9637        0.9629        1.1309        1.1309        r27
+``clk_axi``  slow    2.5151        2.5151        2.5478        2.5478        r27
+``clk_axi``  typical 1.5722        1.5722        1.5931        1.5931        r27
+``clk_axi``  fast    1.0701        1.0701        1.0843        1.0843        r27
 ============ ======= ============= ============= ============= ============= ======
 
 You can therefore set your added delay from the views or from the mean
@@ -281,7 +286,7 @@ logic. Inside the block the path from each reset pin to its synchronizer's
 first stage is held to 4.0 ns.
 
 Sign-off met every budget in both modes at the slow and fast corners (run
-r24).
+r27).
 
 The hand-off holds one SDC file for each mode of each level, in plain SDC
 that any timer can read. The timer writes it from the project's constraints
@@ -293,7 +298,7 @@ kit's Liberty files. Read it with the level's netlist and the SPEF and
 Liberty views of the corner you time. Sign-off picks the register nearest
 the mean at each corner alone, so a port path in your timer can differ from
 sign-off's by the gap between the two registers' arrivals. On the layout of
-run r24 that gap moved no worst slack by more than 1.8 ps.
+runs r24 and r27 that gap moved no worst slack by more than 1.8 ps.
 
 The hand-off read-back (``make handoff``) times each level in each mode and
 corner in two fresh sessions on the hand-off netlist and SPEF, first with
@@ -345,8 +350,8 @@ holds chains 0 and 1) to ``scan_out[c]``.
 Item                           Value                                      Run
 ============================== ========================================== ======
 Chains                         8, ``scan_in[7:0]`` to ``scan_out[7:0]``   r24
-Length                         2,404 to 2,405 flops                       r24
-``scan_clk`` insertion, slow   2.425 to 2.899 ns                          r24
+Length                         2,405 to 2,468 flops                       r27
+``scan_clk`` insertion, slow   2.439 to 2.974 ns                          r27
 ============================== ========================================== ======
 
 To shift, hold ``scan_mode`` and ``scan_en`` at 1 and both functional clocks
@@ -369,13 +374,13 @@ specification, section Soft-bit stream, describes.
 Register map
 ------------
 
-The register map is frozen with the RTL at commit c70ce62 and is specified in
-the interface specification, section Register map. In release 1.1 the slave
-decodes byte addresses 0x00 to 0x38, and ``ID`` at 0x00 reads 0xDAB50001. Any
-other address is answered with SLVERR.
+The register map is specified in the interface specification, section
+Register map, for both builds. In release 1.1 the slave decodes byte
+addresses 0x00 to 0x38, and ``ID`` at 0x00 reads 0xDAB50001. Any other
+address is answered with SLVERR.
 
-Release 1.2 (revision 0x02, not yet released) adds two read-only registers
-of clip counts and answers SLVERR from 0x44:
+Release 1.2 (revision 0x02) adds two read-only registers of clip counts and
+answers SLVERR from 0x44:
 
 ========== ======= ============================================ ==========
 Register   Address Content                                      Reset
@@ -395,18 +400,19 @@ OKAY. Only the core reset clears the counts. A driver that compares the
 whole ``ID`` with 0xDAB50001 rejects revision 0x02: compare bits 31:8 with
 0xDAB500 and read the revision from bits 7:0.
 
-The views of release 1.2 have not been written. Until they are, the views
-below are those of release 1.1.
-
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels from the routed databases
-and the sign-off runs into ``build/handoff``. The partition's views are there
-too, so that you can time the block flat with its netlists and parasitics.
+``make signoff`` gathers the views of release 1.2 from the routed databases
+and the sign-off runs into ``build/handoff_eco1`` (``make handoff
+TOP_VARIANT=eco1``). ``make handoff`` alone gathers those of release 1.1
+into ``build/handoff``. The partition's views are there too, so that you
+can time the block flat with its netlists and parasitics. The GDS files
+carry no time stamps and the SPEF files no date, so a rebuild gives the
+manifest's checksums.
 
 ======================= ================================================= ===========
-View                    What it is for                                    Run r24
+View                    What it is for                                    Run r27
 ======================= ================================================= ===========
 GDS                     the block with its four partitions, for your      present
                         layout, DRC and LVS
@@ -431,9 +437,9 @@ Manifest                the list of the hand-off's files with their       presen
                         sizes and checksums
 ======================= ================================================= ===========
 
-The release notes list every file of the hand-off of releases 1.0 and 1.1
-with its checksum. The manifest of run r24 gives the size and checksum of each of its
-30 files.
+The release notes list every file of the hand-off of releases 1.0, 1.1
+and 1.2 with its checksum. The manifest of run r27 gives the size and
+checksum of each of its 30 files.
 
 The top's Liberty models the partitions by their own views, so a path inside
 a partition appears only as the partition's arcs. The flat timing check

@@ -1,47 +1,132 @@
 Release notes
 =============
 
-Release 1.2 candidate
----------------------
+Release 1.2
+-----------
 
-Release 1.2 adds ECO 1 to release 1.1: a 16-bit count of full-scale samples
-for each branch, read in ``CLIP01`` (0x3C) and ``CLIP23`` (0x40), and
-``ID`` split into block code and revision 0x02. SLVERR now starts at 0x44.
-The RTL, bench, model and cases of 1.1 are unchanged in the tree, and the
-change stands as patches in ``eco/``. The layout change is made on the
-routed top of 1.1 by ``make eco1`` and adds 382 cells. Not one start cell is
-moved, removed or resized. The partition is unchanged. 1.2 is **not
-released**, because its top does not sign off.
+Release 1.2 of ``dab_sync`` is release 1.1 with ECO 1 made on its routed
+top, built by run r27: one ``make signoff`` from a clean clone of commit
+6ff4677 with an empty build folder, which ended with exit status 0 after
+71 min. The partition is unchanged and signed off. The changed top is
+released with its sign-off open on the mutant score alone, 25 of 30 against
+26, the same five survivors as in 1.1.
 
-Verdicts of run r25, which ran in a working copy and not from a clean clone:
+What 1.2 changes
+~~~~~~~~~~~~~~~~
+
+- Each branch has a 16-bit count of valid samples with I or Q at full
+  scale, read in ``CLIP01`` (0x3C, branches 0 and 1) and ``CLIP23`` (0x40,
+  branches 2 and 3). The counts run in every state and wrap modulo
+  65,536. Only the core reset clears them, and writes to them are ignored
+  with OKAY. SLVERR now starts at 0x44.
+- ``ID`` holds the block code 0xDAB500 in bits 31:8 and the revision 0x02
+  in bits 7:0, and reads 0xDAB50002. A driver that compares the whole
+  register with 0xDAB50001 rejects 1.2 (integration notes, Register map).
+- The change stands as patches in ``eco/`` (RTL, design description, model,
+  bench and long regression), which make applies to a copy. The RTL, bench,
+  constraints and layout scripts of 1.1 are unchanged, and ``make
+  gds-dab_sync`` rebuilds 1.1.
+- ``make eco1`` adds 382 cells to the routed top of 1.1 in free sites and
+  reroutes the changed nets in a session of their own with every other net
+  held: the clip compares and strobes beside the sample pin registers,
+  repeaters down the south arm, the counters beside the register file, the
+  read-data multiplexers, and clock, reset and scan-enable leaf drivers. No
+  cell of 1.1 is moved, removed or resized, and no pin changes. The 68 new
+  flops join two of the top's scan chains, which now hold 2,405 to 2,468
+  flops.
+- The long regression of the patched copy (``make regress-eco1``) passed
+  all 9 runs in the release clone after run r27, the clip-count wrap
+  (3,807,650 cycles) among them.
+- The hand-off GDS carries no time stamps and the SPEF no date, and the
+  yield reports name their layout without its folder, so a rebuild gives
+  the manifest's checksums. The clean rebuild of run r27 gave the checksums
+  of run r26's working copy for all 30 files.
+- The ECO's bench lets the reset pins fall at a clock edge after power-up,
+  and the changed top's gate simulation passes from each of sign-off's
+  random starts (run r26).
+
+Verdicts
+~~~~~~~~
+
+Each level's whole ``signoff run`` in run r27 (run record r27 has more of
+the report lines):
 
 .. code-block:: text
 
-   SIGNOFF PASS dab_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF FAIL dab_sync_eco1 (not signed off): 28 passed; failed: mutants, gatesim, levels, record
+   SIGNOFF PASS dab_branch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN dab_sync_eco1 (not signed off): 30 passed; open: mutants; not applicable: lock, rebuilt, faults
+   OPEN  mutants      1 of 2 items passed, 1191 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+   PASS  frozen       5 of 5 items passed, 193 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 137 s
+   PASS  gatesim      12 of 12 items passed, 448 s
+   PASS  record       17 of 17 items passed, 0 s
 
-The levels check of the changed top passed in a later run (``--only
-lock,design,levels``) once the ECO's design description named the
-partition's RTL from the tree's root.
+The clone had no locked limits beside it, so the lock check of both runs
+was not applicable. On the same commit in this repository, ``signoff run
+--only lock`` passes for both configurations. The frozen check finds the
+ports, pins, pin order, outline and placement of 1.1 unchanged, and the
+goals hold the change to its list: 382 cells added, none removed, resized
+or moved, 827 nets rerouted against a bound of 850. Equivalence is proved
+against the patched RTL. Every other check of the changed top passes, DRC,
+LVS and antenna among them, and so do the project's checks on its layout:
+scan shift through every chain, four-state reset, the yield rules of both
+levels, the strict antenna deck, flat timing in both modes at every corner,
+current density, the abstract and the hand-off and SDC read-backs.
 
-Weaknesses and open items:
+=============================== ======================= =======================
+Figure (run r27)                1.1 top (run r24)       1.2 top
+=============================== ======================= =======================
+Setup slack, slow corner        +0.498 ns (func)        +0.490 ns (func)
+Hold slack, fast corner         +0.058 ns (func),       +0.055 ns (func),
+                                +0.053 ns (shift)       +0.068 ns (shift)
+Static IR drop (VDD, VSS)       0.048%, 0.071%          0.048%, 0.074%
+Power (workload, typical)       51.48 mW                52.03 mW
+Insertion delay, slow corner,   2.452 to 2.889 ns       2.474 to 3.009 ns
+flat with its partitions
+Synthesized cells               25,918                  26,118
+Wire length                     2.282 m                 2.341 m
+=============================== ======================= =======================
 
-- Gate simulation of the changed netlist fails four runs from one random
-  start (a bank-arbiter assertion in a partition after 900 us). The cause
-  is not known.
-- The mutant score is 80% (24 of 30), against 85%. The new survivor, bit
-  14 of branch 1's count stuck at 0, is caught only by the long regression.
-- No whole run with ``--record`` was made, so the record check fails.
-- The clock insertion of the changed top was not measured again, and its
-  views, parasitics, hand-off, flat timing and strict antenna deck were not
-  run. No view of 1.2 has a checksum, and time-stamp-free views were not
-  written.
-- No ``make signoff`` ran from a clean clone.
-- Why the top's bench took 41.3 s in one of three idle rounds of run r24
-  was not looked into. The changed top's bench took 26 s to 34 s in the
-  runs of run r25, which ran beside other work.
-- The ECO route keeps copies of the reserved-track and partition gate-area
-  loops of the top's flow scripts rather than sharing them.
+The partition's figures are those of 1.1 (setup +0.754 ns, hold +0.103 ns,
+7.79 mW, IR drop 0.097% and 0.027%).
+
+Views
+~~~~~
+
+Every view of both levels, as listed in the hand-off manifest of run r27.
+The partition's LEF, netlist, Liberty and SDC views have 1.1's checksums.
+Its GDS differs from 1.1's only in the cleared time fields, its SPEF only
+in the date line and its yield reports only in the layout's folder.
+
+.. include:: views_1_2.rst
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The changed top's mutant score is 25 of 30 against 26 (pending, README).
+  The five survivors are 1.1's, and the new logic adds none.
+- The latest ``clk_core`` sinks are now the new count flops, 0.11 ns later
+  than 1.1's latest sink at the slow corner, and the mean insertion moved
+  by 20 ps (``clk_core``) and 50 ps (``clk_axi``). A chip tree matched to
+  1.1 is off by that much (integration notes, Clock matching).
+- The ECO's bench lets the reset pins fall at a clock edge after power-up,
+  because the two-state simulator does not reset a register behind a
+  closed clock gate when a synchronized reset powers up low. The four-state
+  reset simulation shows the reset clearing it (run r26).
+- The ECO route releases two wires of 1.1 by boxes written into its make
+  rules, where they took the Metal4 track over a clock buffer's input, and
+  keeps its own copies of two loops of the top's flow scripts.
+- The weaknesses of 1.1 below stand.
+
+Not run
+~~~~~~~
+
+- No ``signoff run --release`` of either level was made for 1.2. The
+  changed top's would fail on the mutant score, as 1.1's did.
+- The partition's databases were not compared with those of run r24, whose
+  build folder is gone. Its views match 1.1's checksums as stated above.
 
 Release 1.1
 -----------

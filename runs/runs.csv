@@ -95,3 +95,6 @@ r24,dab_sync,4_cts,0.000,0.000,0.150,not routed,not routed,449077,0.441,r24_rele
 r24,dab_sync,5_1_grt,0.000,0.000,0.124,0,not routed,456372,0.449,r24_release.rst
 r24,dab_sync,6_final,0.000,0.000,0.077,0,0,456372,0.449,r24_release.rst
 r25,dab_sync_eco1,6_final,,,,,0,,,r25_eco1.rst
+r26,dab_sync_eco1,6_final,,,,,0,,,r26_eco1_closure.rst
+r27,dab_branch,6_final,0.000,0.000,0.139,26,0,592349,0.640,r27_release.rst
+r27,dab_sync_eco1,6_final,,,,,0,,,r27_release.rst
