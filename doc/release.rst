@@ -75,6 +75,18 @@ scan shift through every chain, four-state reset, the yield rules of both
 levels, the strict antenna deck, flat timing in both modes at every corner,
 current density, the abstract and the hand-off and SDC read-backs.
 
+Each level's ``signoff run --release`` on release 1.2's layout, in this
+repository (run r28, run record r28):
+
+.. code-block:: text
+
+   SIGNOFF PASS dab_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL dab_sync_eco1 (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+
+The partition passes its release bars, lock included. The changed top
+fails them on the mutant score alone, with the same 25 of 30 and the same
+five survivors, since a release run allows nothing pending.
+
 =============================== ======================= =======================
 Figure (run r27)                1.1 top (run r24)       1.2 top
 =============================== ======================= =======================
@@ -123,8 +135,9 @@ Known weaknesses
 Not run
 ~~~~~~~
 
-- No ``signoff run --release`` of either level was made for 1.2. The
-  changed top's would fail on the mutant score, as 1.1's did.
+- The release runs of run r28 were made in this repository on the build
+  folder of run r26's working copy, whose hand-off has the checksums of
+  run r27, not from a clean clone.
 - The partition's databases were not compared with those of run r24, whose
   build folder is gone. Its views match 1.1's checksums as stated above.
 

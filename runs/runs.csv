@@ -98,3 +98,5 @@ r25,dab_sync_eco1,6_final,,,,,0,,,r25_eco1.rst
 r26,dab_sync_eco1,6_final,,,,,0,,,r26_eco1_closure.rst
 r27,dab_branch,6_final,0.000,0.000,0.139,26,0,592349,0.640,r27_release.rst
 r27,dab_sync_eco1,6_final,,,,,0,,,r27_release.rst
+r28,dab_branch,6_final,,,,,0,,,r28_release_bars.rst
+r28,dab_sync_eco1,6_final,,,,,0,,,r28_release_bars.rst
