@@ -23,6 +23,7 @@
     "rtl/branch/symbol_writer.sv",
     "rtl/top/alignment.sv",
     "rtl/top/axi_slave.sv",
+    "rtl/top/clip_counts.sv",
     "rtl/top/clock_reset.sv",
     "rtl/top/combiner.sv",
     "rtl/top/config_regs.sv",

@@ -19,6 +19,8 @@ NULL_END_T = 2688
 CONFIRM_RANGE = 64
 MISS_T = 4000
 BLOCK = 64
+BLOCK_ID = 0xDAB50002
+FULL_SCALE = (-2048, 2047)
 
 IDLE, SEARCH, ACQ, FINE, TRACK = range(5)
 STATE_NAMES = ["IDLE", "SEARCH", "ACQ", "FINE", "TRACK"]
@@ -95,6 +97,12 @@ def complex_weight(x_re, x_im, w_re, w_im, shift, bits, tally=None, key=None):
     out_re = sat(rnd(x_re * w_re + x_im * w_im, shift), bits, tally, key)
     out_im = sat(rnd(x_im * w_re - x_re * w_im, shift), bits, tally, key)
     return out_re, out_im
+
+
+def clip_counts(re, im, valid):
+    """Valid samples of each branch with either part at full scale."""
+    full = np.isin(re, FULL_SCALE) | np.isin(im, FULL_SCALE)
+    return [int(np.count_nonzero(full[b] & valid[b])) for b in range(4)]
 
 
 class NullDetector:
@@ -256,6 +264,7 @@ class Receiver:
         self.windows = []
         self.slot = 0
         self.frame_zero = []
+        self.clips = [0, 0, 0, 0]
 
     # frame control
 
@@ -465,6 +474,7 @@ class Receiver:
 
     def run(self, re, im, valid):
         slots = re.shape[1]
+        self.clips = [(c + n) % 65536 for c, n in zip(self.clips, clip_counts(re, im, valid))]
         re = np.where(valid, re, 0).astype(np.int64)
         im = np.where(valid, im, 0).astype(np.int64)
         blocks = slots // BLOCK
@@ -580,10 +590,13 @@ class Receiver:
         status |= self.missed << 6
         status |= self.peak_count << 12
         regs = {
+            0x00: BLOCK_ID,
             0x18: status,
             0x1C: self.loop & 0xFFFFFF,
             0x20: (self.shared_peak & 0x7FF) | ((self.move & 0x1FF) << 16),
             0x38: self.carriers,
+            0x3C: self.clips[0] | self.clips[1] << 16,
+            0x40: self.clips[2] | self.clips[3] << 16,
         }
         for b in range(4):
             regs[0x28 + 4 * b] = self.branches[b].peak_pwr

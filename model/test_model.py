@@ -310,3 +310,33 @@ def test_transform_stays_below_its_limits_for_any_samples():
     stages = {key: count for key, count in tally.items() if key.startswith(("forward", "inverse"))}
     assert len(stages) == 22 and sum(stages.values()) == 0
     assert tally["weighting"] > 0
+
+
+def test_clip_counts_take_valid_samples_at_full_scale():
+    re = np.array([[-2048, 2047, 2046, -2047, 0, -2048],
+                   [0, 0, 0, 0, 0, 0],
+                   [-2048, 0, 5, 2047, 0, 0],
+                   [0, 0, 0, 0, 0, 0]])
+    im = np.array([[0, 0, 0, 0, 2047, 0],
+                   [-2048, 2047, -2047, 2046, 0, 0],
+                   [2047, 0, 0, 0, 0, 0],
+                   [0, 0, 0, 0, 0, 0]])
+    valid = np.ones((4, 6), dtype=bool)
+    valid[0, 5] = False
+    valid[2, 3] = False
+    assert rx.clip_counts(re, im, valid) == [3, 2, 1, 0]
+
+
+def test_clip_counts_in_idle_and_disabled_branches_wrap():
+    # branch b is at full scale from slot 1000 * b, so each count wraps at its own slot
+    slots = 65536 + 3000
+    start = 1000 * np.arange(4)[:, None]
+    clipped = np.arange(slots)[None, :] >= start
+    re = np.where(clipped, -2048, 0)
+    im = np.where(clipped, 2047, 0)
+    valid = np.ones((4, slots), dtype=bool)
+    for ctrl in (0x10, 0x11):
+        registers = rx.Receiver(rx.Config(ctrl=ctrl)).run(re, im, valid).registers
+        assert registers[0x3C] == 3000 | 2000 << 16
+        assert registers[0x40] == 1000 | 0 << 16
+        assert registers[0x00] == 0xDAB50002

@@ -28,6 +28,7 @@ module config_regs (
   input  logic [15:0]        prs_cycles,
   input  logic [31:0]        peak_pwr [4],
   input  logic [10:0]        carriers,
+  input  logic [15:0]        clip_count [4],
 
   // status clear request to the core
   output logic               clear_toggle,
@@ -59,8 +60,11 @@ module config_regs (
   localparam logic [5:0] WORD_PEAK_PWR2  = 6'd12;
   localparam logic [5:0] WORD_PEAK_PWR3  = 6'd13;
   localparam logic [5:0] WORD_CARRIERS   = 6'd14;
+  localparam logic [5:0] WORD_CLIP01     = 6'd15;
+  localparam logic [5:0] WORD_CLIP23     = 6'd16;
 
-  localparam logic [31:0] BLOCK_ID = 32'hDAB5_0001;
+  localparam logic [23:0] BLOCK_CODE = 24'hDAB500;
+  localparam logic [7:0]  REVISION   = 8'h02;
 
   // reset values of the configuration fields
   localparam logic        RESET_RUN    = 1'b0;
@@ -101,8 +105,8 @@ module config_regs (
   logic        pending_now;
   logic        shadow_load;
 
-  assign write_mapped = write_word <= WORD_CARRIERS;
-  assign read_mapped  = read_word <= WORD_CARRIERS;
+  assign write_mapped = write_word <= WORD_CLIP23;
+  assign read_mapped  = read_word <= WORD_CLIP23;
 
   assign commit_write = write_enable & (write_word == WORD_COMMIT) & write_strobe[0] & write_data[0];
   assign status_write = write_enable & (write_word == WORD_STATUS);
@@ -228,7 +232,7 @@ module config_regs (
   always_comb begin
     read_data = '0;
     case (read_word)
-      WORD_ID:         read_data = BLOCK_ID;
+      WORD_ID:         read_data = {BLOCK_CODE, REVISION};
       WORD_CTRL:       read_data = {22'd0, host_track, host_acq_gi, host_mask, 3'd0, host_run};
       WORD_FREQ:       read_data = {8'd0, host_freq};
       WORD_SOFT:       read_data = {27'd0, host_shift};
@@ -243,6 +247,8 @@ module config_regs (
       WORD_PEAK_PWR2:  read_data = peak_pwr[2];
       WORD_PEAK_PWR3:  read_data = peak_pwr[3];
       WORD_CARRIERS:   read_data = {21'd0, carriers};
+      WORD_CLIP01:     read_data = {clip_count[1], clip_count[0]};
+      WORD_CLIP23:     read_data = {clip_count[3], clip_count[2]};
       default:         read_data = '0;
     endcase
   end

@@ -137,6 +137,8 @@ module dab_sync (
   logic [3:0]         missed;
   logic [31:0]        peak_pwr [4];
   logic [10:0]        carriers;
+  logic [3:0]         clip_strobe;
+  logic [15:0]        clip_count [4];
 
   // register access
   logic        write_enable;
@@ -169,14 +171,15 @@ module dab_sync (
   assign pin_valid = {smp3_valid, smp2_valid, smp1_valid, smp0_valid};
 
   sample_ports u_sample_ports (
-    .clk       (core_clock),
-    .rst_n     (core_reset_n),
-    .pin_i     (pin_i),
-    .pin_q     (pin_q),
-    .pin_valid (pin_valid),
-    .smp_i     (smp_i),
-    .smp_q     (smp_q),
-    .smp_valid (smp_valid)
+    .clk         (core_clock),
+    .rst_n       (core_reset_n),
+    .pin_i       (pin_i),
+    .pin_q       (pin_q),
+    .pin_valid   (pin_valid),
+    .clip_strobe (clip_strobe),
+    .smp_i       (smp_i),
+    .smp_q       (smp_q),
+    .smp_valid   (smp_valid)
   );
 
   // branch partitions
@@ -505,6 +508,7 @@ module dab_sync (
     .prs_cycles     (prs_cycles),
     .peak_pwr       (peak_pwr),
     .carriers       (carriers),
+    .clip_count     (clip_count),
     .clear_toggle   (clear_toggle),
     .clear_bits     (clear_bits),
     .shadow_load_ok (shadow_load_ok),
@@ -531,6 +535,14 @@ module dab_sync (
     .overrun      (overrun),
     .missed       (missed),
     .peak_pwr     (peak_pwr)
+  );
+
+  // count clipped samples per branch
+  clip_counts u_clip_counts (
+    .clk    (core_clock),
+    .rst_n  (core_reset_n),
+    .strobe (clip_strobe),
+    .count  (clip_count)
   );
 
   // Chains are stitched after placement, so the scan output is tied low here.

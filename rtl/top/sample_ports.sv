@@ -9,6 +9,9 @@ module sample_ports (
   input  logic [11:0] pin_q [4],
   input  logic [3:0]  pin_valid,
 
+  // clip strobes to the counters
+  output logic [3:0]  clip_strobe,
+
   // feed of the partition pins
   output logic [11:0] smp_i [4],
   output logic [11:0] smp_q [4],
@@ -39,6 +42,19 @@ module sample_ports (
       end
       port_valid <= pin_valid;
       smp_valid  <= port_valid;
+    end
+  end
+
+  // flag a valid sample at either full-scale code
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip_strobe <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        clip_strobe[b] <= port_valid[b] &
+                          (port_i[b] == 12'h800 | port_i[b] == 12'h7FF |
+                           port_q[b] == 12'h800 | port_q[b] == 12'h7FF);
+      end
     end
   end
 
