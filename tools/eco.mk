@@ -1,9 +1,10 @@
 # ECO 1 on the routed top
 #
-# Included by the root Makefile after mk/eco_regress.mk. Every tool command
-# of the change stands here: synthesis of the patched copy, and the layout
-# steps on the routed top of 1.1, each writing its own file in
-# $(ECO1_WORK) and the variant eco1 beside the top's base results.
+# The root Makefile leaves this file out. Read it after the Makefile and
+# mk/eco_regress.mk, as mk/eco_regress.mk shows. Every tool command of the
+# change stands here: synthesis of the patched copy, and the layout steps on
+# the routed top of 1.1, each writing its own file in $(ECO1_WORK) and the
+# variant eco1 beside the top's base results.
 
 ECO1_WORK = $(ECO1_BUILD)/layout
 ECO1_RESULTS = $(BUILD)/dab_sync/results/ihp-sg13g2/dab_sync/eco1
@@ -36,7 +37,7 @@ $(ECO1_BUILD)/copy.hash: FORCE
 	$(call content_hash,$@,$(ECO1_PATCHES) $(ECO1_TRACKED))
 
 $(ECO1_BUILD)/copy.done: $(ECO1_BUILD)/copy.hash
-	$(MAKE) --no-print-directory eco1-copy
+	$(MAKE) --no-print-directory $(ECO1_MAKEFILES) eco1-copy
 	touch $@
 
 # Design description of the patched copy for sign-off
@@ -111,3 +112,11 @@ signoff-dab_sync_eco1: eco1 signoff-dab_branch
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/dab_sync_eco1.toml --out $(BUILD)/signoff/dab_sync_eco1 2>&1 | tee $(BUILD)/signoff/dab_sync_eco1.log \
 	  || touch $(BUILD)/signoff/dab_sync_eco1.failed
+
+# The changed top with the cells of ECO 1 highlighted
+doc/images/dab_sync_eco1.png: $(ECO1_WORK)/layout.done flow/scripts/eco_picture.tcl
+	PICTURE_LEFS="$(PICTURE_LEFS_dab_sync)" PICTURE_DEF=$(ECO1_RESULTS)/6_final.def \
+	  PICTURE_CELLS="eco1_* u_clip_counts.* u_sample_ports.clip_strobe*" \
+	  PICTURE_OUT=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit flow/scripts/eco_picture.tcl > $(ECO1_WORK)/picture.log 2>&1
+	test -s $@

@@ -27,9 +27,13 @@ SIGNOFF_RUN = $(BUILD)/signoff/$(call CONFIG_NAME,$(1))
 BRANCH_RESULTS = $(BUILD)/dab_branch/$(call RESULTS,dab_branch)
 BRANCH_VIEWS = $(BRANCH_RESULTS)/dab_branch.lef $(BRANCH_RESULTS)/dab_branch_slow.lib $(BRANCH_RESULTS)/dab_branch_fast.lib $(BRANCH_RESULTS)/dab_branch_typ.lib
 
-# Sources of each level, the partition a black box at the top
-RTL_dab_branch = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/branch/*.sv))
-RTL_dab_sync = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/branch/dab_branch.sv
+# Sources of each level from the design description, which sign-off reads,
+# the partition a black box at the top
+DESIGN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+$(if $(DESIGN_RTL),,$(error No RTL files read from design.json))
+$(if $(filter-out rtl/common/% rtl/branch/% rtl/top/%,$(DESIGN_RTL)),$(error design.json lists RTL outside the levels' folders: $(filter-out rtl/common/% rtl/branch/% rtl/top/%,$(DESIGN_RTL))))
+RTL_dab_branch = $(filter rtl/common/% rtl/branch/%,$(DESIGN_RTL))
+RTL_dab_sync = $(filter rtl/common/% rtl/top/%,$(DESIGN_RTL)) rtl/branch/dab_branch.sv
 SDC_dab_branch = constraints/dab_branch.func.sdc
 SDC_dab_sync = constraints/dab_sync.func.sdc
 SHIFT_SDC_dab_sync = constraints/dab_sync.shift.sdc
