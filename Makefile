@@ -7,8 +7,6 @@ include mk/current_density.mk
 include mk/antenna.mk
 include mk/handoff.mk
 include mk/regress.mk
-include mk/eco_regress.mk
-include tools/eco.mk
 include mk/abstract.mk
 
 # Both levels through placement
@@ -18,20 +16,14 @@ all: place-dab_branch place-dab_sync
 # Checks that CI runs on every landing. They run side by side, because the
 # two levels' mutant runs alone take about 12 minutes each.
 CI_JOBS = 6
-.PHONY: ci ci-checks ci-flow ci-equivalence ci-early ci-floorplan ci-eco1
+.PHONY: ci ci-checks ci-flow ci-equivalence ci-early ci-floorplan
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-checks
-ci-checks: test ci-flow ci-equivalence ci-early ci-floorplan ci-eco1
+ci-checks: test ci-flow ci-equivalence ci-early ci-floorplan
 ci-flow: place-dab_branch
 ci-equivalence: equivalence-dab_branch
 ci-early: early-dab_branch early-dab_sync
 ci-floorplan: check-floorplan-dab_branch
-
-# ECO 1 in the patched copy: the model's self-tests, and sign-off's lock,
-# design and bench checks of the changed top
-ci-eco1: eco1-design
-	cd $(ECO1_COPY) && python3 -m pytest -q model
-	$(SIGNOFF) run signoff/dab_sync_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/function_dab_sync_eco1
 
 # Function: model self-tests, the engine's unit testbench, and sign-off's
 # bench, coverage and mutants at both levels
@@ -46,7 +38,7 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 test: test-docs test-model test-engine test-bench
 
 test-docs:
-	for page in README.rst doc/*.rst runs/*.rst tools/*.rst; do python3 -m docutils --halt=warning $$page /dev/null; done
+	for page in README.rst doc/*.rst runs/*.rst tools/*.rst model/README.rst tests/cases/README.rst; do python3 -m docutils --halt=warning $$page /dev/null || exit 1; done
 
 test-model:
 	python3 -m pytest -q model
@@ -90,14 +82,6 @@ doc/images/%.png: $(BUILD)/%/checked.done flow/scripts/picture.tcl FORCE
 	  openroad -gui -exit flow/scripts/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 	test -s $@
 
-# The changed top with the cells of ECO 1 highlighted
-doc/images/dab_sync_eco1.png: $(ECO1_WORK)/layout.done flow/scripts/eco_picture.tcl
-	PICTURE_LEFS="$(PICTURE_LEFS_dab_sync)" PICTURE_DEF=$(ECO1_RESULTS)/6_final.def \
-	  PICTURE_CELLS="eco1_* u_clip_counts.* u_sample_ports.clip_strobe*" \
-	  PICTURE_OUT=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -exit flow/scripts/eco_picture.tcl > $(ECO1_WORK)/picture.log 2>&1
-	test -s $@
-
 # Global-route congestion map of the top, from its database after global
 # routing, routed again in the picture's session with every track
 CONGESTION = $(BUILD)/dab_sync/congestion
@@ -111,39 +95,18 @@ doc/images/dab_sync_congestion.png: $(BUILD)/dab_sync/grt.done flow/scripts/cong
 	  openroad -gui -exit -threads 2 flow/scripts/congestion_picture.tcl > $(CONGESTION)/picture.log 2>&1
 	test -s $@ && test -s $(CONGESTION)/congestion.csv
 
-# Release 1.2: every level to GDS, ECO 1 on the routed top, the whole
-# sign-off of the partition and of the changed top, the project's own checks
-# on the changed layout and its hand-off views. The partition's sign-off
-# starts once its views are written. The top's sign-off counts each
-# partition's power from the partition's run, so it follows that run, and the
-# checks that read only the layout run beside both. Every part runs, and the
-# target fails if any part fails.
+# Sign-off: every level to GDS and its views, the whole sign-off of the
+# partition and of the top, the project's own checks on the layout and the
+# hand-off. The partition's sign-off starts once its views are written. The
+# top's sign-off counts each partition's power from the partition's run, so
+# it follows that run, and the checks that read only the layout run beside
+# both. Every part runs, and the target fails if any part fails.
 SIGNOFF_JOBS = 4
-ECO1_LAYOUT_CHECKS = check-reset-x-eco1 check-scan-dab_sync check-yield-dab_branch check-yield-dab_sync check-antenna-dab_sync
-
-.PHONY: signoff signoff-eco1-parts eco1-layout-checks eco1-after
-signoff:
-	rm -f $(BUILD)/signoff/*.failed
-	status=0; \
-	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-eco1-parts || status=1; \
-	for failed in $(BUILD)/signoff/*.failed; do test -e $$failed && { echo "Failed: $$(basename $$failed .failed)"; status=1; }; done; \
-	exit $$status
-
-signoff-eco1-parts: signoff-dab_branch signoff-dab_sync_eco1 eco1-layout-checks eco1-after
-
-eco1-layout-checks: eco1 views-dab_branch
-	$(MAKE) -k TOP_VARIANT=eco1 $(ECO1_LAYOUT_CHECKS)
-
-eco1-after: signoff-dab_branch signoff-dab_sync_eco1
-	$(MAKE) -k TOP_VARIANT=eco1 check-flat-timing check-current-density handoff
-
-# Release 1.1's whole sign-off of the routed top before the ECO, with the
-# project's checks and hand-off of that layout
 LAYOUT_CHECKS = check-reset-x $(foreach level,$(LEVELS),check-scan-$(level) check-yield-$(level) check-insertion-$(level)) \
   $(ANTENNA_LEVELS) check-floorplan check-estimate-start check-cordic-stop
 
-.PHONY: signoff-base signoff-parts signoff-dab_branch signoff-dab_sync signoff-after layout-checks
-signoff-base:
+.PHONY: signoff signoff-parts signoff-dab_branch signoff-dab_sync signoff-after layout-checks
+signoff:
 	rm -f $(BUILD)/signoff/*.failed
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-parts || status=1; \
