@@ -122,7 +122,7 @@ bank is wide enough for tapped rows and needs no blockage.
 
 All signal pins of the partition lie on its south edge near the inner
 corner, so that the four copies' buses meet at the centre of the block. The
-342 signal pins take 164.16 um at 0.48 um, on Metal2 and Metal4 in turn. The
+353 signal pins take 169.44 um at 0.48 um, on Metal2 and Metal4 in turn. The
 ``wc_`` pins lie nearest the corner, because the combiner sits at the
 centre. The clock pin is on Metal4.
 

@@ -131,8 +131,8 @@ Offset       Name        Access   Reset  Fields
 0x20         PEAK        RO       0      [10:0] shared peak tap ``s``, [24:16] window
                                          move ``D``, signed
 0x24         PRS_CYCLES  RO       0      [15:0] cycles from the end of the last PRS
-                                         window to the last enabled branch's
-                                         ``cir_done``
+                                         window to the ``cir_done`` of the last
+                                         branch that took it
 0x28 - 0x34  PEAK_PWR0-3 RO       0      [31:0] ``cir_peak_pwr`` of branch 0 to 3
 0x38         CARRIERS    RO       0      [10:0] beats sent since the last strobe
 0x3C         CLIP01      RO       0      [15:0] clip count of branch 0, [31:16] clip
@@ -142,12 +142,15 @@ Offset       Name        Access   Reset  Fields
 ============ =========== ======== ====== ============================================
 
 The map is that of revision 0x02 (release 1.2). Revision 0x01 (release 1.1)
-has no CLIP01 and CLIP23, and its map ends at CARRIERS.
+has no CLIP01 and CLIP23, and its map ends at CARRIERS. Bits that no field
+defines read 0, and writes to them are ignored.
 
 ``state`` is 0 IDLE, 1 SEARCH, 2 ACQ, 3 FINE, 4 TRACK. ``peak_count``
-counts shared-peak results modulo 16. ``CARRIERS`` counts the beats that have
-left the block since the last beat with ``sym_strobe``, that one included,
-and reads 1,536 once a symbol is complete.
+counts shared-peak results modulo 16. PEAK_PWRn keeps its last value while
+branch n is disabled. Choose ``soft_shift`` for your input level as the design
+specification, section Frequency loop, describes. ``CARRIERS`` counts the
+beats that have left the block since the last beat with ``sym_strobe``, that
+one included, and reads 1,536 once a symbol is complete.
 
 ID holds the block code 0xDAB500 in [31:8] and the revision in [7:0]. It
 reads 0xDAB50002 in release 1.2 and 0xDAB50001 in release 1.1. A driver that
@@ -173,7 +176,9 @@ core-owned fields. The read includes the sample when that edge is core edge
 
 CTRL, FREQ, SOFT and NULL reach the core only through the commit described
 in the design specification, section Configuration. ``load_pending`` shows a
-commit that has not yet been loaded. STATUS, LOOP, PEAK, PRS_CYCLES, PEAK_PWR,
+commit that has not yet been loaded. A load at once takes place within one
+core cycle of the commit in IDLE or SEARCH, or of the end of a core reset,
+and clears ``load_pending``. STATUS, LOOP, PEAK, PRS_CYCLES, PEAK_PWR,
 CARRIERS, CLIP01 and CLIP23 are owned by the core and read as their reset
 values while the core is in reset.
 
@@ -264,16 +269,18 @@ Port                Dir   Width  Function
 ``ctl_win_shift``   in    12     window move ``D`` at this frame start, signed
 ``ctl_null_thr``    in    4      null threshold ``thr``
 ``ctl_rd_start``    in    1      start the readout or product pass (pulse)
-``ctl_rd_en``       in    1      readout may issue a carrier this cycle
+``ctl_rd_en``       in    1      readout may issue a carrier this cycle, counted
+                                 from the second cycle after ``ctl_rd_start``
 ``wc_re``,          out   16     weighted carrier, signed
 ``wc_im``
 ``wc_valid``        out   1      ``wc_re`` and ``wc_im`` hold a carrier
 ``wc_first``        out   1      carrier at output position 0
 ``cir_peak_pos``    out   11     peak tap
 ``cir_peak_pwr``    out   32     peak power
+``cir_peak_first``  out   11     first-path tap
 ``cir_f2f_re``,     out   32     frame-to-frame product at the peak, signed
 ``cir_f2f_im``
-``cir_done``        out   1      the four values above are new (pulse)
+``cir_done``        out   1      the five values above are new (pulse)
 ``cir_gi_re``,      out   32     guard correlation, signed
 ``cir_gi_im``
 ``cir_gi_done``     out   1      guard correlation is new (pulse)

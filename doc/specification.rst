@@ -137,9 +137,20 @@ frame start when the last applied fourth-power angle was within 653 (2 Hz),
 and TRACK returns to FINE when a fourth-power angle exceeds 2,612 (8 Hz).
 
 In ACQ, FINE and TRACK, a null end from the reference branch with
-``|t - 2688| <= 64`` confirms the frame. A frame without a confirmation by
-``t = 4000`` counts as a miss. Three misses in a row, or ``run`` cleared,
-return the block to SEARCH (IDLE). Frame lock is reported in FINE and TRACK.
+``|t - N| <= 64`` confirms the frame and sets ``N = t``. The expected null end ``N`` is
+2688 at the detection and moves by ``-D`` at each frame start, with the
+windows. A frame thus stays confirmed when the windows follow a path other
+than the one that ends the null symbol for the detector. A frame without a
+confirmation by ``t = 4000`` counts as a miss. Three misses in a row, or
+``run`` cleared, return the block to SEARCH (IDLE). Frame lock is reported in
+FINE and TRACK.
+
+A return to SEARCH or IDLE drops any window in progress and any pending loop
+update. A dropped window gives no result: its impulse results reach neither
+PEAK, PEAK_PWR0 to PEAK_PWR3, PRS_CYCLES nor ``peak_count``, and a branch
+still processing it ends that work at the next PRS window start. A load that
+clears ``run`` at a frame start ends the output there. The last symbol of the
+old frame is read out and not sent.
 
 Branch partition
 ----------------
@@ -192,6 +203,16 @@ to 2551, correlates each sample with the stored one 2,048 slots earlier::
 
 ``cir_gi_done`` pulses when both values are valid. A guard window runs no
 transform.
+
+A PRS or data window start that the branch takes (``ctl_enable`` high) ends
+whatever the branch is still doing for an older window: a forward transform,
+a wait for ``ctl_rd_start``, a readout or the phase-reference processing. The
+ended window gives no result, and the new window is stored whole from its
+first slot. Only an ended wait or an unfinished readout pulses
+``sts_overrun``. A guard window start ends only a data symbol's wait or
+readout, never the phase-reference processing. A guard window that
+starts while the banks still hold a phase reference stores nothing and gives
+no result, because its first 504 samples would overwrite the reference.
 
 Transform engine
 ^^^^^^^^^^^^^^^^
@@ -279,20 +300,30 @@ last stage searches for the tap with the largest power ``|h|**2``
 (32 bits), and the lowest tap wins a tie. The 128 taps from ``peak - 64`` to
 ``peak + 63`` (modulo 2048) are copied to the impulse bank (256x32, word
 ``{h.im, h.re}``) at address ``{frame, j}``, where ``frame`` alternates
-between PRS windows, starting at 0. The frame-to-frame product at the peak is
+at every PRS window start, also in a disabled branch, and is 0 in the first
+PRS window. A branch has a previous frame when it took the last PRS window and finished processing it.
+The frame-to-frame product at the peak is
 ``h(64) * conj(hp(j'))`` with ``hp`` the previous frame's taps and
 ``j' = 64 + peak + D - peak_prev`` (``D`` from ``ctl_win_shift``). It is zero
-when ``j'`` lies outside 0..127 or no previous frame exists, and each part is
-saturated to 32 bits. ``cir_done`` pulses when ``cir_peak_pos``,
-``cir_peak_pwr``, ``cir_f2f_re`` and ``cir_f2f_im`` are valid.
+when ``j'`` lies outside 0..127 or the branch has no previous frame, and each
+part is saturated to 32 bits.
+
+The unit also finds the first path. It scans the 512 taps from
+``peak - 511`` to ``peak`` (modulo 2048) in that order, and the first tap
+whose power is at least ``floor(|h(peak)|**2 / 8)`` is the first-path tap
+``cir_peak_first``. The peak itself always qualifies. ``cir_done`` pulses
+when ``cir_peak_pos``, ``cir_peak_pwr``, ``cir_peak_first``, ``cir_f2f_re``
+and ``cir_f2f_im`` are valid.
 
 Carrier weighting and readout
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 After a forward transform, of a data symbol or of the phase reference, the
 branch raises ``sts_xf_done`` and waits for ``ctl_rd_start``, which the top
-gives when all enabled branches are done. For a data symbol it then reads
-one carrier a cycle in output order while ``ctl_rd_en`` is high, and sends::
+gives when every branch that took the window is done. For a data symbol it then reads
+the carriers in output order. ``ctl_rd_en`` counts from the second cycle
+after ``ctl_rd_start``, and each cycle from then on in which it is high
+issues one carrier. The branch sends::
 
    wc.re = sat(rnd(X.re * W.re + X.im * W.im, 6), 16)
    wc.im = sat(rnd(X.im * W.re - X.re * W.im, 6), 16)
@@ -307,7 +338,8 @@ Top level
 Combiner and differential demodulator
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The four branches send in lockstep. The combiner adds the enabled ones::
+The four branches send in lockstep. The combiner adds the branches that took
+the window (Configuration)::
 
    c = sat(rnd(sum of wc over enabled branches, 2), 16)
 
@@ -320,7 +352,8 @@ its place::
    sb_data[15:8] = sat(rnd(z.re, shift), 8)
    sb_data[7:0]  = sat(rnd(z.im, shift), 8)
 
-``shift`` is ``soft_shift`` (default 8). When a readout was cut short by an
+``shift`` is the window's ``soft_shift`` (default 8). You choose it for your
+input level as section Frequency loop describes. When a readout was cut short by an
 overrun, the demodulator keeps the number of positions written and sends zero
 soft values from that position on in the next symbol (DR-11).
 
@@ -339,16 +372,23 @@ partition's ``wc_`` output register to ``sb_data`` takes at most 8 cycles with
 Shared peak and window move
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-When all enabled branches have given ``cir_done``, the top takes the branch
-with the largest ``cir_peak_pwr`` as reference (the lowest index wins a tie),
-with peak tap ``R``. For each offset ``u = -64..63`` it adds the tap power of
+When every branch that took the PRS window has given ``cir_done`` after the
+window's end, the top takes the branch with the largest ``cir_peak_pwr`` as
+reference (the lowest index wins a tie), with peak tap ``R``. For each offset ``u = -64..63`` it adds the tap power of
 every enabled branch at tap ``R + u``, read from its impulse history where the
 tap lies within that branch's 128 stored taps. The shared peak ``s`` is
 ``R + u`` for the largest sum (the lowest ``u`` wins a tie), as a signed tap
-of -1024..1023. The window move for the next frame is
-``D = sat(s - A, 9)`` when the frame is confirmed or in ACQ, and 0 otherwise.
-``ctl_slope`` for the next phase reference is ``(s - D) mod 2048``, and 32
-after SEARCH.
+of -1024..1023.
+
+The windows follow the first path, so that its next symbol stays out of the
+window when a later path is stronger. With ``F`` the reference branch's ``cir_peak_first`` and
+``e = (F - s) mod 2048`` taken in -1024..1023, the timing tap is
+``T = s + e`` when ``e < 0`` and ``T = s`` otherwise. The window move for the
+next frame is ``D = sat(T - A, 9)`` when the frame is confirmed or in ACQ,
+and 0 otherwise. ``ctl_slope`` for the next phase reference is
+``(s - D) mod 2048``, and 32 after SEARCH. A first path below an eighth of
+the reference branch's peak power is not taken, and the windows then follow
+the strongest path.
 
 Frequency loop
 ^^^^^^^^^^^^^^
@@ -393,6 +433,15 @@ u*u - v*v``, ``B = 2*u*v`` and ``z**4 = (A*A - B*B, 2*A*B)``. The block pulls
 in from a residual of 100 Hz with ``acq_gi`` clear and 500 Hz with it set.
 ``track`` cleared holds ``L``.
 
+The fourth power is formed from the soft values after their 8-bit limit.
+Limited values compress the fourth-power angle, and the Hz figures of the
+fourth-power estimate then do not hold. These are its 100 Hz range, the pull-in
+above and the 2 Hz and 8 Hz thresholds between FINE and TRACK. Set
+``soft_shift`` so that few soft values reach the limit (-128 or +127). At
+450 rms on I and Q (about -13 dBFS), use 10. With the default of 8 at that
+level, a step that should give angles beyond 2,612 can give less, and the block
+stays in TRACK, where the peak phase aliases beyond 5.2 Hz.
+
 Clip counts
 ^^^^^^^^^^^
 
@@ -425,10 +474,17 @@ The host writes its registers on ``clk_axi`` and then writes the commit bit,
 which copies all configuration registers in one cycle into a committed set.
 The core works from shadow copies. It loads them from the committed set when
 a load is pending, at once in IDLE and SEARCH and otherwise at the next frame
-start (``t = 0`` or ``-D``). A commit or a core reset sets the pending load,
+start (``t = 0`` or ``-D``). A FREQ word loaded at a frame start is first
+added at the end of slot ``t = -D``. A commit or a core reset sets the pending load,
 and the load or an AXI reset clears it. A frame therefore runs on one whole
 configuration, and a configuration that the host is still writing does not
 reach the core (DR-5, review case 3).
+
+Each PRS or data window keeps the ``branch_mask`` and ``soft_shift`` of its
+start until its readout ends. The transform and readout of a frame's last
+symbol fall after the next frame start, and that symbol is still combined over
+the branches of its own frame and demodulated with its own frame's
+``soft_shift``.
 
 The clip counts use no configuration register. A commit or a load does not
 affect them.
@@ -443,9 +499,10 @@ Window             Steps                                Cycles           Limit
 ================== ==================================== ================ ==========
 Data               transform (11 x 1,024 + pipeline),   about 12,900,    28,728
                    readout of 1,536 carriers            plus sink stalls
-Phase reference    transform, product pass              about 26,700     28,728
+Phase reference    transform, product pass              about 27,300     28,728
                    (2 x 1,536 + 512), inverse transform
-                   with peak search, copy of 128 taps
+                   with peak search, first-path scan of
+                   512 taps, copy of 128 taps
 ================== ==================================== ================ ==========
 
 The sink must therefore take a symbol's 1,536 soft-bit beats within about
