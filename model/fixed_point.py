@@ -113,6 +113,13 @@ def peak_search(re, im):
     return peak, int(power[peak])
 
 
+def first_path(re, im, peak, power):
+    """First of taps peak - 511 .. peak (modulo N) with |h|**2 of at least power >> 3."""
+    taps = (peak - 511 + np.arange(512)) % N
+    level = re[taps] * re[taps] + im[taps] * im[taps]
+    return int(taps[np.argmax(level >= power >> 3)])
+
+
 CORDIC_TABLE = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 
 

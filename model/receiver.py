@@ -132,14 +132,21 @@ class Branch:
         self.null = NullDetector()
         self.weight_re = np.zeros(1536, dtype=np.int64)
         self.weight_im = np.zeros(1536, dtype=np.int64)
-        self.history = [None, None]
-        self.frame = 0
+        self.previous = None
+        self.current_taps = None
+        self.completed = False
         self.peak_prev = None
         self.peak_pos = 0
         self.peak_pwr = 0
+        self.first_pos = 0
         self.f2f = (0, 0)
         self.reference_bins = None
         self.weighted = None
+
+    def prs_window_start(self):
+        """A PRS window starts: the taps of the last one are the previous frame only if it completed here."""
+        self.previous = self.current_taps if self.completed else None
+        self.completed = False
 
     def prs(self, y_re, y_im, slope, win_shift):
         """Phase reference: products, weights, weighted carriers, impulse response."""
@@ -177,24 +184,25 @@ class Branch:
         prod_im[BIN_INDEX] = p_im
         h_re, h_im = fx.inverse(prod_re, prod_im, self.tally)
         peak, power = fx.peak_search(h_re, h_im)
+        first = fx.first_path(h_re, h_im, peak, power)
         taps = (np.roll(h_re, 64 - peak)[:128].copy(), np.roll(h_im, 64 - peak)[:128].copy())
 
         # form the frame-to-frame product at the peak
         f2f = (0, 0)
-        if self.peak_prev is not None:
+        if self.previous is not None:
             j = 64 + peak + win_shift - self.peak_prev
             if 0 <= j <= 127:
-                prev_re, prev_im = self.history[1 - self.frame]
+                prev_re, prev_im = self.previous
                 a_re, a_im = int(taps[0][64]), int(taps[1][64])
                 b_re, b_im = int(prev_re[j]), int(prev_im[j])
                 f2f = (sat(a_re * b_re + a_im * b_im, 32, self.tally, "phase_reference"),
                        sat(a_im * b_re - a_re * b_im, 32, self.tally, "phase_reference"))
-        self.history[self.frame] = taps
         self.current_taps = taps
-        self.frame ^= 1
+        self.completed = True
         self.peak_prev = peak
         self.peak_pos = peak
         self.peak_pwr = power
+        self.first_pos = first
         self.f2f = f2f
         return wc
 
@@ -246,11 +254,13 @@ class Receiver:
         self.loop = 0
         self.phi = [0, 0, 0, 0]
         self.confirmed = False
+        self.null_expected = NULL_END_T
         self.misses = 0
         self.move_next = 0
         self.win_shift = 0
         self.slope = ADVANCE
         self.shared_peak = 0
+        self.timing = 0
         self.move = 0
         self.peak_count = 0
         self.last_fourth = None
@@ -262,6 +272,7 @@ class Receiver:
         self.missed = 0
         self.window = None
         self.windows = []
+        self.last_symbol = None
         self.slot = 0
         self.frame_zero = []
         self.clips = [0, 0, 0, 0]
@@ -301,6 +312,7 @@ class Receiver:
     def frame_start(self):
         self.frame_count += 1
         self.win_shift = self.move_next
+        self.null_expected -= self.move_next
         self.move_next = 0
         self.confirmed = False
         if self.state == ACQ:
@@ -311,6 +323,8 @@ class Receiver:
             self.load()
         if self.state in (ACQ, FINE, TRACK):
             self.windows = frame_windows(self.state, self.shadow.acq_gi)
+        if self.last_symbol is not None:
+            self.send_last_symbol(self.state in (ACQ, FINE, TRACK))
 
     def apply_updates(self, symbol):
         keep = []
@@ -343,13 +357,15 @@ class Receiver:
         if self.state == SEARCH:
             self.state = ACQ
             self.t = NULL_END_T
+            self.null_expected = NULL_END_T
             self.frame_zero.append(self.slot - NULL_END_T)
             self.confirmed = True
             self.misses = 0
             self.windows = frame_windows(ACQ, self.shadow.acq_gi)
             return
-        if self.state in (ACQ, FINE, TRACK) and abs(self.t - NULL_END_T) <= CONFIRM_RANGE:
+        if self.state in (ACQ, FINE, TRACK) and abs(self.t - self.null_expected) <= CONFIRM_RANGE:
             self.confirmed = True
+            self.null_expected = self.t
 
     def miss_check(self):
         if self.confirmed:
@@ -379,7 +395,8 @@ class Receiver:
             self.estimate(2, "peak", s_re, s_im)
             self.result.symbols.append(dict(frame=self.frame_count, symbol=0, kind="PRS",
                                             peaks=[self.branches[b].peak_pos for b in enabled],
-                                            shared=self.shared_peak, move=self.move))
+                                            first=[self.branches[b].first_pos for b in enabled],
+                                            shared=self.shared_peak, timing=self.timing, move=self.move))
         elif kind == GUARD:
             g_re = g_im = 0
             for b in enabled:
@@ -390,12 +407,28 @@ class Receiver:
             self.result.symbols.append(dict(frame=self.frame_count, symbol=symbol, kind="GUARD", angle=angle))
         else:
             count = self.overrun.get((self.frame_count, symbol), 1536)
-            if sent:
-                wc = [self.branches[b].data(y[b][0], y[b][1], count) for b in enabled]
-                self.demodulate(wc, count, symbol)
-            else:
+            if not sent:
                 self.result.symbols.append(dict(frame=self.frame_count, symbol=symbol, kind="DATA", angle=None,
                                                 state=STATE_NAMES[self.state], beats=0))
+                return
+            wc = [self.branches[b].data(y[b][0], y[b][1], count) for b in enabled]
+
+            # The last symbol is read out after the frame start, so hold it with
+            # its own frame's soft_shift until the load there has been taken.
+            if symbol == SYMBOLS - 1:
+                self.last_symbol = dict(wc=wc, count=count, shift=self.shadow.shift, state=self.state,
+                                        frame=self.frame_count)
+            else:
+                self.demodulate(wc, count, symbol, self.shadow.shift, self.state, self.frame_count)
+
+    def send_last_symbol(self, running):
+        held = self.last_symbol
+        self.last_symbol = None
+        if running:
+            self.demodulate(held["wc"], held["count"], SYMBOLS - 1, held["shift"], held["state"], held["frame"])
+        else:
+            self.result.symbols.append(dict(frame=held["frame"], symbol=SYMBOLS - 1, kind="DATA", angle=None,
+                                            state=STATE_NAMES[held["state"]], beats=0))
 
     def combine(self, wc):
         s_re = sum(w[0] for w in wc)
@@ -403,13 +436,12 @@ class Receiver:
         tally = self.result.saturations
         return sat(rnd(s_re, 2), 16, tally, "combiner"), sat(rnd(s_im, 2), 16, tally, "combiner")
 
-    def demodulate(self, wc, count, symbol):
+    def demodulate(self, wc, count, symbol, shift, state, frame):
         c_re, c_im = self.combine(wc)
         p_re = self.prev_c[0][:count]
         p_im = self.prev_c[1][:count]
         z_re = c_re * p_re + c_im * p_im
         z_im = c_im * p_re - c_re * p_im
-        shift = self.shadow.shift
         u = sat(rnd(z_re, shift), 8, self.result.saturations, "soft")
         v = sat(rnd(z_im, shift), 8, self.result.saturations, "soft")
         zero = POSITIONS[:count] >= self.valid_positions
@@ -435,8 +467,8 @@ class Receiver:
         angle = None
         if 1 <= symbol <= 73:
             angle = self.estimate(symbol + 2, "fourth", -f_re, -f_im)
-        self.result.symbols.append(dict(frame=self.frame_count, symbol=symbol, kind="DATA", angle=angle,
-                                        state=STATE_NAMES[self.state], beats=count))
+        self.result.symbols.append(dict(frame=frame, symbol=symbol, kind="DATA", angle=angle,
+                                        state=STATE_NAMES[state], beats=count))
 
     def shared(self, enabled):
         powers = [self.branches[b].peak_pwr for b in enabled]
@@ -454,8 +486,13 @@ class Receiver:
         best = int(np.argmax(sums)) - 64
         tap = (ref_peak + best) % 2048
         self.shared_peak = tap - 2048 if tap >= 1024 else tap
+
+        # time the windows from the first path when it lies before the shared peak
+        early = (self.branches[reference].first_pos - self.shared_peak) % 2048
+        early = early - 2048 if early >= 1024 else early
+        self.timing = self.shared_peak + early if early < 0 else self.shared_peak
         if self.confirmed or self.state == ACQ:
-            self.move_next = sat(self.shared_peak - ADVANCE, 9)
+            self.move_next = sat(self.timing - ADVANCE, 9)
         else:
             self.move_next = 0
         self.move = self.move_next
@@ -501,6 +538,9 @@ class Receiver:
                 for info in self.windows:
                     if info[0] == self.t:
                         self.window = dict(info=info, y=[[[], []] for _ in range(4)])
+                        if info[2] == PRS:
+                            for branch in self.branches:
+                                branch.prs_window_start()
                         break
 
             # rotate and store up to the next event
@@ -558,6 +598,9 @@ class Receiver:
                     self.t += 1
             n = end
 
+        # settle a held last symbol as the load at the coming frame start will
+        if self.last_symbol is not None:
+            self.send_last_symbol(not self.pending or self.committed.run)
         self.result.registers = self.registers()
         return self.result
 
