@@ -11,9 +11,10 @@ module fft_engine_tb;
   localparam int WATCHDOG_CYCLES = 3000000;
 
   // A phase reference runs two transforms, the product pass (2 x 1,536 + 512
-  // cycles) and the copy of 128 taps within the 28,728 cycles of a guard
-  // interval, which leaves 12,508 cycles for each transform.
-  localparam int CYCLE_LIMIT = 12508;
+  // cycles), the first-path scan of 512 taps and the copy of 128 taps within
+  // the 28,728 cycles of a guard interval, which leaves 12,252 cycles for
+  // each transform.
+  localparam int CYCLE_LIMIT = 12252;
 
   localparam realtime HALF_PERIOD = 4.283ns;
 
@@ -36,6 +37,7 @@ module fft_engine_tb;
   // drive both units' banks from the testbench while the engines are idle
   logic        start;
   logic        inverse;
+  logic [1:0]  abort;
   logic [1:0]  tb_cs;
   logic [1:0]  tb_we;
   logic [8:0]  tb_addr [2];
@@ -45,6 +47,8 @@ module fft_engine_tb;
   logic [1:0]  unit_busy;
   logic [1:0]  unit_done;
   logic [1:0]  unit_stray;
+  logic [1:0]  unit_access;
+  logic [1:0]  unit_write;
   logic [10:0] unit_peak_pos [2];
   logic [31:0] unit_peak_pwr [2];
   logic [63:0] unit_rdata [2][2];
@@ -75,6 +79,7 @@ module fft_engine_tb;
       .rst_n      (rst_n),
       .start      (start),
       .inverse    (inverse),
+      .abort      (abort[e]),
       .busy       (busy),
       .done       (done),
       .bank_cs    (bank_cs),
@@ -106,6 +111,8 @@ module fft_engine_tb;
     assign unit_busy[e] = busy;
     assign unit_done[e] = done;
     assign unit_stray[e] = out_of_reset && !busy && (bank_cs != 2'b00);
+    assign unit_access[e] = bank_cs != 2'b00;
+    assign unit_write[e] = bank_we != 2'b00;
     assign unit_peak_pos[e] = peak_pos;
     assign unit_peak_pwr[e] = peak_pwr;
   end
@@ -241,6 +248,96 @@ module fft_engine_tb;
     $display("  %s cycles: BFLY_COUNT=1 %0d, BFLY_COUNT=2 %0d", what, cycles[0], cycles[1]);
   endtask
 
+  // start a run and end it in each unit at its own cycle (0 ends it with the
+  // start), then watch that the unit drops busy, gives no bank access and no
+  // done, and holds its peak from the next cycle on
+  task automatic end_run(input logic inverse_run, input string what, input int end_cycle [2],
+                         input int watch);
+    int last;
+    int bad;
+    logic [42:0] held_peak [2];
+    last = ((end_cycle[0] > end_cycle[1]) ? end_cycle[0] : end_cycle[1]) + watch;
+    bad = 0;
+    for (int elapsed = 0; elapsed <= last; elapsed++) begin
+      start = (elapsed == 0);
+      inverse = inverse_run;
+      for (int e = 0; e < 2; e++) begin
+        abort[e] = (elapsed == end_cycle[e]);
+        if (elapsed > 0 && elapsed <= end_cycle[e] && (unit_done[e] || !unit_busy[e])) begin
+          $display("ERROR: %s BFLY_COUNT=%0d: run over before its abort at cycle %0d", what, e + 1,
+                   end_cycle[e]);
+          bad++;
+        end
+        if (elapsed == end_cycle[e] + 1) begin
+          held_peak[e] = {unit_peak_pos[e], unit_peak_pwr[e]};
+        end
+        if (elapsed > end_cycle[e] && (unit_busy[e] || unit_access[e] || unit_done[e] ||
+                                       {unit_peak_pos[e], unit_peak_pwr[e]} !== held_peak[e])) begin
+          if (bad < 4) begin
+            $display("ERROR: %s BFLY_COUNT=%0d: busy %b, bank access %b, done %b, peak %0d %0d at %0d cycles after the abort",
+                     what, e + 1, unit_busy[e], unit_access[e], unit_done[e], unit_peak_pos[e], unit_peak_pwr[e],
+                     elapsed - end_cycle[e]);
+          end
+          bad++;
+        end
+      end
+      @(negedge clk);
+    end
+    start = 1'b0;
+    abort = '0;
+    if (bad != 0) begin
+      $display("ERROR: %s: %0d cycles break the abort", what, bad);
+      errors += bad;
+    end
+    $display("  %s: ended at cycles %0d and %0d, quiet for %0d cycles", what, end_cycle[0], end_cycle[1],
+             watch);
+  endtask
+
+  // run an inverse transform and note the cycle at which each unit's peak
+  // output takes its final value
+  task automatic peak_cycles(input int vector, output int update [2]);
+    logic [1:0] finished;
+    load_banks(vector);
+    update[0] = 0;
+    update[1] = 0;
+    finished = '0;
+    for (int elapsed = 0; finished != 2'b11 && elapsed < TIMEOUT_CYCLES; elapsed++) begin
+      start = (elapsed == 0);
+      inverse = 1'b1;
+      for (int e = 0; e < 2; e++) begin
+        if (elapsed > 0 && update[e] == 0 && {unit_peak_pos[e], unit_peak_pwr[e]} === peak_mem[2 * vector]) begin
+          update[e] = elapsed;
+        end
+        if (unit_done[e]) begin
+          finished[e] = 1'b1;
+        end
+      end
+      @(negedge clk);
+    end
+    start = 1'b0;
+    $display("  peak of vector %0d final at cycles %0d and %0d", vector + 1, update[0], update[1]);
+  endtask
+
+  // end a forward run before its first write and start the next one at once,
+  // which must not take the butterflies still in flight from the ended run
+  task automatic restart_run(input int vector, input int end_cycle);
+    load_banks(vector);
+    for (int elapsed = 0; elapsed <= end_cycle; elapsed++) begin
+      start = (elapsed == 0);
+      inverse = 1'b0;
+      abort = (elapsed == end_cycle) ? 2'b11 : 2'b00;
+      if (unit_write != 2'b00) begin
+        $display("ERROR: restart: a bank write %0d cycles after the start, before the abort", elapsed);
+        errors++;
+      end
+      @(negedge clk);
+    end
+    start = 1'b0;
+    abort = '0;
+    transform(vector, 1'b0, "forward after an abort", 1'b0, '0);
+    check_banks(vector, "forward after an abort", 0);
+  endtask
+
   // stop a run that hangs
   initial begin
     repeat (WATCHDOG_CYCLES) @(posedge clk);
@@ -252,6 +349,7 @@ module fft_engine_tb;
   initial begin
     string folder;
     int vectors;
+    int peak_update [2];
 
     rst_n = 1'b0;
     out_of_reset = 1'b0;
@@ -289,6 +387,7 @@ module fft_engine_tb;
     // reset both engines
     start = 1'b0;
     inverse = 1'b0;
+    abort = '0;
     tb_cs = '0;
     tb_we = '0;
     tb_addr[0] = '0;
@@ -316,9 +415,31 @@ module fft_engine_tb;
       check_banks(vector, "inverse", 2);
     end
 
+    // end runs at the start, in mid-transform and in the peak search, then
+    // check that the next run is exact. The times fall in pass 4 and in the
+    // last pass of each unit.
+    $display("aborted runs");
+    end_run(1'b0, "forward ended with its start", '{0, 0}, 100);
+    end_run(1'b0, "forward ended in pass 4", '{4200, 4200}, 13000);
+    load_banks(0);
+    transform(0, 1'b0, "forward after an abort", 1'b0, '0);
+    check_banks(0, "forward after an abort", 0);
+    end_run(1'b1, "inverse ended in its peak search", '{10900, 5700}, 13000);
+    load_banks(0);
+    transform(0, 1'b1, "inverse after an abort", 1'b1, peak_mem[0]);
+    check_banks(0, "inverse after an abort", 2);
+    restart_run(0, 7);
+
+    // end an inverse run while its peak tap is inside the butterfly, so that
+    // the peak output must keep the value of the taps before it
+    peak_cycles(0, peak_update);
+    load_banks(0);
+    end_run(1'b1, "inverse ended with its peak in flight", '{peak_update[0] - 5, peak_update[1] - 5}, 2000);
+
     errors += stray_errors;
     if (errors == 0) begin
       $display("%0d vectors, forward, inverse and round trip match at BFLY_COUNT 1 and 2", vectors);
+      $display("aborted runs stay quiet, and the runs after them match");
       $display("BENCH PASS");
     end else begin
       $display("%0d errors", errors);

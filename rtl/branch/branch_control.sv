@@ -26,6 +26,7 @@ module branch_control (
   output logic        readout_start,
   output logic        readout_stop,
   output logic        prs_start,
+  output logic        abort,
 
   // impulse history halves
   output logic        frame,
@@ -51,19 +52,22 @@ module branch_control (
   state_t     state;
   logic       symbol_prs;
   logic       start_event;
+  logic       symbol_start;
   logic       abort_wait;
   logic       abort_read;
   logic       frame_start;
   logic [1:0] half_full;
   logic       copy_frame;
 
-  assign start_event = slot & window_start & enable & (window_kind != 2'd0);
-  assign frame_start = slot & window_start & (window_kind == KIND_PRS);
+  assign start_event  = slot & window_start & enable & (window_kind != 2'd0);
+  assign symbol_start = start_event & (window_kind != KIND_GUARD);
+  assign frame_start  = slot & window_start & (window_kind == KIND_PRS);
 
-  // End a data readout at any window start, and a PRS wait at a PRS or data
-  // window start. A guard window never interrupts the phase reference.
+  // End any work at a PRS or data window start. A guard window start ends
+  // only a data symbol's wait or readout, and never the phase reference.
   assign abort_wait = start_event && (state == WAIT) && (!symbol_prs || window_kind != KIND_GUARD);
   assign abort_read = start_event && (state == READOUT);
+  assign abort      = symbol_start;
 
   assign writer_allowed = (state == IDLE);
   assign engine_inverse = (state == PHASE);
@@ -125,6 +129,12 @@ module branch_control (
           state <= IDLE;
         end
       endcase
+
+      // Store the new window from its first sample
+      if (symbol_start) begin
+        state        <= IDLE;
+        engine_start <= 1'b0;
+      end
     end
   end
 

@@ -45,6 +45,7 @@ module branch_pins (
   input  logic               carrier_first,
   input  logic        [10:0] peak_position,
   input  logic        [31:0] peak_power,
+  input  logic        [10:0] first_path,
   input  logic signed [31:0] f2f_re,
   input  logic signed [31:0] f2f_im,
   input  logic               impulse_done,
@@ -65,6 +66,7 @@ module branch_pins (
   output logic               wc_first,
   output logic        [10:0] cir_peak_pos,
   output logic        [31:0] cir_peak_pwr,
+  output logic        [10:0] cir_peak_first,
   output logic signed [31:0] cir_f2f_re,
   output logic signed [31:0] cir_f2f_im,
   output logic               cir_done,
@@ -141,25 +143,27 @@ module branch_pins (
   // Hold carriers and results until the next one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wc_re        <= '0;
-      wc_im        <= '0;
-      cir_peak_pos <= '0;
-      cir_peak_pwr <= '0;
-      cir_f2f_re   <= '0;
-      cir_f2f_im   <= '0;
-      cir_gi_re    <= '0;
-      cir_gi_im    <= '0;
-      cir_rd_data  <= '0;
+      wc_re          <= '0;
+      wc_im          <= '0;
+      cir_peak_pos   <= '0;
+      cir_peak_pwr   <= '0;
+      cir_peak_first <= '0;
+      cir_f2f_re     <= '0;
+      cir_f2f_im     <= '0;
+      cir_gi_re      <= '0;
+      cir_gi_im      <= '0;
+      cir_rd_data    <= '0;
     end else begin
       if (carrier_valid) begin
         wc_re <= carrier_re;
         wc_im <= carrier_im;
       end
       if (impulse_done) begin
-        cir_peak_pos <= peak_position;
-        cir_peak_pwr <= peak_power;
-        cir_f2f_re   <= f2f_re;
-        cir_f2f_im   <= f2f_im;
+        cir_peak_pos   <= peak_position;
+        cir_peak_pwr   <= peak_power;
+        cir_peak_first <= first_path;
+        cir_f2f_re     <= f2f_re;
+        cir_f2f_im     <= f2f_im;
       end
       if (guard_done) begin
         cir_gi_re <= guard_re;

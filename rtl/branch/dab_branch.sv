@@ -32,6 +32,7 @@ module dab_branch #(
   // impulse and guard-correlation results
   output logic        [10:0] cir_peak_pos,
   output logic        [31:0] cir_peak_pwr,
+  output logic        [10:0] cir_peak_first,
   output logic signed [31:0] cir_f2f_re,
   output logic signed [31:0] cir_f2f_im,
   output logic               cir_done,
@@ -107,6 +108,7 @@ module dab_branch #(
   logic               readout_start;
   logic               readout_stop;
   logic               prs_start;
+  logic               abort;
   logic               frame;
   logic               previous_valid;
   logic        [10:0] peak_previous;
@@ -152,6 +154,7 @@ module dab_branch #(
   logic signed [9:0]  prs_w_im;
   logic        [10:0] peak_position;
   logic        [31:0] peak_power;
+  logic        [10:0] first_path;
   logic signed [31:0] f2f_re;
   logic signed [31:0] f2f_im;
 
@@ -225,6 +228,7 @@ module dab_branch #(
     .carrier_first   (carrier_first),
     .peak_position   (peak_position),
     .peak_power      (peak_power),
+    .first_path      (first_path),
     .f2f_re          (f2f_re),
     .f2f_im          (f2f_im),
     .impulse_done    (prs_done),
@@ -243,6 +247,7 @@ module dab_branch #(
     .wc_first        (wc_first),
     .cir_peak_pos    (cir_peak_pos),
     .cir_peak_pwr    (cir_peak_pwr),
+    .cir_peak_first  (cir_peak_first),
     .cir_f2f_re      (cir_f2f_re),
     .cir_f2f_im      (cir_f2f_im),
     .cir_done        (cir_done),
@@ -337,6 +342,7 @@ module dab_branch #(
     .readout_start    (readout_start),
     .readout_stop     (readout_stop),
     .prs_start        (prs_start),
+    .abort            (abort),
     .frame            (frame),
     .previous_valid   (previous_valid),
     .peak_previous    (peak_previous),
@@ -344,12 +350,13 @@ module dab_branch #(
     .overrun          (overrun)
   );
 
-  // Transform engine on its own gated clock
+  // Transform engine on its own gated clock. The clock also runs at an
+  // abort, which may fall in the cycle of a done pulse that it cancels.
   assign engine_start = control_engine_start | prs_engine_start;
 
   clock_gate u_gate_engine (
     .clk         (clk),
-    .enable      (engine_start | engine_busy | engine_done),
+    .enable      (engine_start | engine_busy | engine_done | abort),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
@@ -361,6 +368,7 @@ module dab_branch #(
     .rst_n      (rst_n),
     .start      (engine_start),
     .inverse    (engine_inverse),
+    .abort      (abort),
     .busy       (engine_busy),
     .done       (engine_done),
     .bank_cs    (engine_cs),
@@ -384,6 +392,7 @@ module dab_branch #(
     .clk                  (prs_clk),
     .rst_n                (rst_n),
     .start                (prs_start),
+    .abort                (abort),
     .busy                 (prs_busy),
     .done                 (prs_done),
     .frame                (frame),
@@ -422,6 +431,7 @@ module dab_branch #(
     .carrier_w_im         (prs_w_im),
     .peak_position        (peak_position),
     .peak_power           (peak_power),
+    .first_path           (first_path),
     .f2f_re               (f2f_re),
     .f2f_im               (f2f_im)
   );

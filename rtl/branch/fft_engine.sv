@@ -6,9 +6,10 @@ module fft_engine #(
   input  logic               clk,
   input  logic               rst_n,
 
-  // start of a forward (inverse = 0) or inverse transform
+  // start of a forward (inverse = 0) or inverse transform, abort of a run
   input  logic               start,
   input  logic               inverse,
+  input  logic               abort,
   output logic               busy,
   output logic               done,
 
@@ -40,6 +41,7 @@ module fft_engine #(
   // Transform control
   logic               running;
   logic               finishing;
+  logic               complete;
   logic               inverse_mode;
   logic        [3:0]  pass;
   pass_config_t       config_now;
@@ -73,6 +75,8 @@ module fft_engine #(
   logic        [31:0] first_a;
   logic        [31:0] first_b;
   logic        [2:0]  first_tag  [4];
+  logic        [3:0]  first_live;
+  logic               first_butterfly_valid;
   logic               first_out_valid;
   logic               first_out_lead;
   logic               first_out_swap;
@@ -204,11 +208,16 @@ module fft_engine #(
       read_active  <= 1'b0;
       read_count   <= '0;
       busy         <= 1'b0;
-      done         <= 1'b0;
+      complete     <= 1'b0;
     end else begin
-      done <= 1'b0;
+      complete <= 1'b0;
 
-      if (start && !busy) begin
+      if (abort) begin
+        running     <= 1'b0;
+        finishing   <= 1'b0;
+        read_active <= 1'b0;
+        busy        <= 1'b0;
+      end else if (start && !busy) begin
         busy         <= 1'b1;
         running      <= 1'b1;
         inverse_mode <= inverse;
@@ -218,7 +227,7 @@ module fft_engine #(
         read_count   <= '0;
       end
 
-      if (read_active) begin
+      if (read_active && !abort) begin
         read_count <= read_count + 10'd1;
         if (read_count == 10'd1023) begin
           read_active <= 1'b0;
@@ -226,7 +235,7 @@ module fft_engine #(
       end
 
       // Start the next pass in the cycle after the last write of this one
-      if (running && pass_end) begin
+      if (running && pass_end && !abort) begin
         if (pass == LAST_PASS) begin
           running   <= 1'b0;
           finishing <= 1'b1;
@@ -239,13 +248,16 @@ module fft_engine #(
       end
 
       // Let the peak search take its last pair
-      if (finishing) begin
+      if (finishing && !abort) begin
         finishing <= 1'b0;
         busy      <= 1'b0;
-        done      <= 1'b1;
+        complete  <= 1'b1;
       end
     end
   end
+
+  // Give no done in the cycle of an abort
+  assign done = complete & ~abort;
 
   // Form the read and write addresses
   always_comb begin
@@ -268,8 +280,8 @@ module fft_engine #(
       bank_we     <= '0;
       write_count <= '0;
     end else begin
-      bank_cs <= read_request | write_request;
-      bank_we <= write_request;
+      bank_cs <= abort ? 2'b00 : read_request | write_request;
+      bank_we <= abort ? 2'b00 : write_request;
       if (start && !busy) begin
         write_count <= '0;
       end else if (write_request != 2'b00) begin
@@ -296,8 +308,8 @@ module fft_engine #(
       first_valid <= 1'b0;
       first_count <= '0;
     end else begin
-      read_delay  <= {read_delay[1:0], read_active};
-      first_valid <= first_pre;
+      read_delay  <= abort ? 3'b000 : {read_delay[1:0], read_active};
+      first_valid <= first_pre & ~abort;
       if (start && !busy) begin
         first_count <= '0;
       end else if (first_pre) begin
@@ -364,7 +376,7 @@ module fft_engine #(
     .b_re          (first_b[15:0]),
     .b_im          (first_b[31:16]),
     .twiddle_index (first_index),
-    .out_valid     (first_out_valid),
+    .out_valid     (first_butterfly_valid),
     .x_re          (first_x_re),
     .x_im          (first_x_im),
     .y_re          (first_y_re),
@@ -380,6 +392,19 @@ module fft_engine #(
   end
 
   assign {first_out_lead, first_out_swap, first_out_pair} = first_tag[3];
+
+  // Track the butterfly's stages here as well, so that an abort drops the
+  // butterflies in flight. The butterfly keeps its own valid flags while its
+  // clock is gated off, and they would otherwise come out in the next run.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_live <= '0;
+    end else begin
+      first_live <= abort ? 4'b0000 : {first_live[2:0], first_valid};
+    end
+  end
+
+  assign first_out_valid = first_butterfly_valid & first_live[3];
   assign first_x = {first_x_im, first_x_re};
   assign first_y = {first_y_im, first_y_re};
 
@@ -403,6 +428,8 @@ module fft_engine #(
     logic        [31:0] second_a;
     logic        [31:0] second_b;
     logic        [1:0]  second_tag [4];
+    logic        [3:0]  second_live;
+    logic               second_butterfly_valid;
 
     // Keep the first level's results of words r0, r1 and r3 of the group.
     // Word r2 goes straight to the second level. When the first level pairs
@@ -412,7 +439,7 @@ module fft_engine #(
       if (!rst_n) begin
         late_valid <= 1'b0;
       end else begin
-        late_valid <= first_out_valid && config_now.dual && config_now.in_word;
+        late_valid <= first_out_valid && config_now.dual && config_now.in_word && !abort;
       end
     end
 
@@ -454,8 +481,8 @@ module fft_engine #(
         second_valid <= 1'b0;
         second_count <= '0;
       end else begin
-        second_delay <= {second_delay[3:0], first_valid && config_now.dual};
-        second_valid <= second_pre;
+        second_delay <= abort ? 5'b00000 : {second_delay[3:0], first_valid && config_now.dual};
+        second_valid <= second_pre & ~abort;
         if (start && !busy) begin
           second_count <= '0;
         end else if (second_pre) begin
@@ -503,7 +530,7 @@ module fft_engine #(
       .b_re          (second_b[15:0]),
       .b_im          (second_b[31:16]),
       .twiddle_index (second_index),
-      .out_valid     (second_out_valid),
+      .out_valid     (second_butterfly_valid),
       .x_re          (second_x_re),
       .x_im          (second_x_im),
       .y_re          (second_y_re),
@@ -519,6 +546,16 @@ module fft_engine #(
     end
 
     assign second_out_step = second_tag[3];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second_live <= '0;
+      end else begin
+        second_live <= abort ? 4'b0000 : {second_live[2:0], second_valid};
+      end
+    end
+
+    assign second_out_valid = second_butterfly_valid & second_live[3];
 
   end else begin : g_single
 
@@ -560,7 +597,7 @@ module fft_engine #(
     if (!rst_n) begin
       assembled_late <= 1'b0;
     end else begin
-      assembled_late <= assembled;
+      assembled_late <= assembled & ~abort;
     end
   end
 
@@ -596,8 +633,8 @@ module fft_engine #(
       peak_pos    <= '0;
       peak_pwr    <= '0;
     end else begin
-      power_valid <= first_out_valid && peak_stage;
-      sum_valid   <= power_valid;
+      power_valid <= first_out_valid && peak_stage && !abort;
+      sum_valid   <= power_valid & ~abort;
       if (start && !busy) begin
         tap_count <= '0;
         if (inverse) begin

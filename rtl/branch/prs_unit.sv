@@ -6,6 +6,7 @@ module prs_unit (
 
   // control
   input  logic               start,
+  input  logic               abort,
   output logic               busy,
   output logic               done,
 
@@ -58,6 +59,7 @@ module prs_unit (
   // impulse results
   output logic        [10:0] peak_position,
   output logic        [31:0] peak_power,
+  output logic        [10:0] first_path,
   output logic signed [31:0] f2f_re,
   output logic signed [31:0] f2f_im
 );
@@ -68,11 +70,13 @@ module prs_unit (
     ZERO,
     LAUNCH,
     INVERSE,
+    SCAN,
     COPY,
     PRODUCT
   } state_t;
 
   state_t             state;
+  logic               complete;
   logic               copy_frame;
   logic               history_valid;
   logic        [10:0] history_peak;
@@ -91,7 +95,8 @@ module prs_unit (
   logic        [8:0]  zero_count;
   logic        [10:0] zero_bin;
   logic        [10:0] zero_index;
-  logic        [7:0]  copy_count;
+  logic        [9:0]  tap_count;
+  logic               scan_issue;
   logic               copy_issue;
   logic        [10:0] tap;
   logic        [3:0]  product_step;
@@ -152,10 +157,13 @@ module prs_unit (
   logic        [8:0]  weight_word;
   logic        [1:0]  weight_lane;
 
+  logic        [5:0]  scan_stage;
+  logic               first_found;
   logic        [2:0]  copy_stage;
   logic        [6:0]  copy_tag [3];
-  logic        [2:0]  copy_lane;
-  logic        [2:0]  copy_select;
+  logic        [2:0]  tap_lane;
+  logic        [2:0]  tap_select;
+  logic        [31:0] tap_word;
   logic signed [13:0] history_index;
   logic               history_hit;
   logic               history_wanted;
@@ -194,7 +202,8 @@ module prs_unit (
 
   // Sequence the phase reference
   assign issue      = (state == PASS) && toggle && (position != 11'd1536);
-  assign copy_issue = (state == COPY) && (copy_count != 8'd128);
+  assign scan_issue = (state == SCAN);
+  assign copy_issue = (state == COPY) && (tap_count != 10'd128);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,10 +211,10 @@ module prs_unit (
       toggle         <= 1'b0;
       position       <= '0;
       zero_count     <= '0;
-      copy_count     <= '0;
+      tap_count      <= '0;
       product_step   <= '0;
       engine_start   <= 1'b0;
-      done           <= 1'b0;
+      complete       <= 1'b0;
       copy_frame     <= 1'b0;
       history_valid  <= 1'b0;
       history_peak   <= '0;
@@ -218,7 +227,7 @@ module prs_unit (
       peak_power     <= '0;
     end else begin
       engine_start <= 1'b0;
-      done         <= 1'b0;
+      complete     <= 1'b0;
       case (state)
         IDLE: begin
           if (start) begin
@@ -257,15 +266,29 @@ module prs_unit (
         end
         INVERSE: begin
           if (engine_done) begin
-            state         <= COPY;
-            copy_count    <= '0;
+            state         <= SCAN;
+            tap_count     <= '0;
+            position      <= '0;
             peak_position <= engine_peak_position;
             peak_power    <= engine_peak_power;
           end
         end
+        SCAN: begin
+          tap_count <= tap_count + 10'd1;
+          if (tap_count == 10'd511) begin
+            state     <= COPY;
+            tap_count <= '0;
+          end
+          if (scan_stage[5]) begin
+            position <= position + 11'd1;
+          end
+        end
         COPY: begin
           if (copy_issue) begin
-            copy_count <= copy_count + 8'd1;
+            tap_count <= tap_count + 10'd1;
+          end
+          if (scan_stage[5]) begin
+            position <= position + 11'd1;
           end
           if (copy_stage[2] && copy_tag[2] == 7'd127) begin
             state        <= PRODUCT;
@@ -275,21 +298,32 @@ module prs_unit (
         PRODUCT: begin
           product_step <= {product_step[2:0], 1'b0};
           if (product_step[3]) begin
-            state <= IDLE;
-            done  <= 1'b1;
+            state    <= IDLE;
+            complete <= 1'b1;
           end
         end
         default: begin
           state <= IDLE;
         end
       endcase
+
+      // Drop the run at an abort
+      if (abort) begin
+        state        <= IDLE;
+        product_step <= '0;
+        engine_start <= 1'b0;
+        complete     <= 1'b0;
+      end
     end
   end
+
+  // Give no done in the cycle of an abort
+  assign done = complete & ~abort;
 
   // Map the carrier to its bin, the bin to its bit-reversed index
   assign bin      = (position < 11'd768) ? position + 11'd1280 : position - 11'd767;
   assign zero_bin = (zero_count == 9'd0) ? 11'd0 : 11'd768 + 11'(zero_count);
-  assign tap      = peak_position - 11'd64 + 11'(copy_count);
+  assign tap      = peak_position - ((state == SCAN) ? 11'd511 : 11'd64) + 11'(tap_count);
 
   always_comb begin
     for (int b = 0; b < 11; b++) begin
@@ -328,10 +362,14 @@ module prs_unit (
         bank_address <= zero_index[10:2];
         bank_lane    <= zero_index[0];
       end
-      if (copy_issue) begin
+      if (scan_issue || copy_issue) begin
         bank_request <= 1'b1;
         bank_select  <= ^tap[10:1];
         bank_address <= tap[10:2];
+      end
+      if (abort) begin
+        bank_request <= 1'b0;
+        bank_write   <= 1'b0;
       end
     end
   end
@@ -354,7 +392,7 @@ module prs_unit (
       tag_address[1] <= '0;
       tag_address[2] <= '0;
     end else begin
-      stage     <= {stage[8:0], issue};
+      stage     <= abort ? 10'd0 : {stage[8:0], issue};
       tag_first <= {tag_first[8:0], position == 11'd0};
       tag_last  <= {tag_last[2:0], position == 11'd1535};
       tag_lower <= {tag_lower[1:0], position == 11'd767};
@@ -410,7 +448,8 @@ module prs_unit (
     endcase
   end
 
-  // Hold the product and the bin, then the peak tap for the frame product
+  // Hold the product and the bin, the peak tap for the frame product, or a
+  // scanned tap to square
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_re <= '0;
@@ -425,6 +464,9 @@ module prs_unit (
     end else if (product_step[0]) begin
       product_re <= peak_re;
       product_im <= peak_im;
+    end else if (scan_stage[2]) begin
+      product_re <= tap_word[15:0];
+      product_im <= tap_word[31:16];
     end
   end
 
@@ -442,17 +484,20 @@ module prs_unit (
     end else if (product_step[0]) begin
       twiddle_cos <= previous_re;
       twiddle_sin <= previous_im;
+    end else if (scan_stage[2]) begin
+      twiddle_cos <= tap_word[15:0];
+      twiddle_sin <= tap_word[31:16];
     end
   end
 
-  // Multiply the product by the twiddle
+  // Multiply the product by the twiddle, or square a scanned tap
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_ac <= '0;
       product_bs <= '0;
       product_bc <= '0;
       product_as <= '0;
-    end else if (stage[3] || stage[4] || product_step[1]) begin
+    end else if (stage[3] || stage[4] || product_step[1] || scan_stage[3]) begin
       product_ac <= product_re * twiddle_cos;
       product_bs <= product_im * twiddle_sin;
       product_bc <= product_im * twiddle_cos;
@@ -470,7 +515,7 @@ module prs_unit (
     if (!rst_n) begin
       total_re <= '0;
       total_im <= '0;
-    end else if (stage[4] || product_step[2]) begin
+    end else if (stage[4] || product_step[2] || scan_stage[4]) begin
       total_re <= forward_re;
       total_im <= forward_im;
     end else if (stage[5]) begin
@@ -547,8 +592,8 @@ module prs_unit (
       carrier_w_re  <= '0;
       carrier_w_im  <= '0;
     end else begin
-      carrier_valid <= stage[9];
-      carrier_first <= stage[9] & tag_first[9];
+      carrier_valid <= stage[9] & ~abort;
+      carrier_first <= stage[9] & tag_first[9] & ~abort;
       if (stage[9]) begin
         carrier_x_re <= x_re_3;
         carrier_x_im <= x_im_3;
@@ -604,12 +649,13 @@ module prs_unit (
   // Copy 128 taps around the peak and read the previous frame's tap
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      scan_stage      <= '0;
       copy_stage      <= '0;
       copy_tag[0]     <= '0;
       copy_tag[1]     <= '0;
       copy_tag[2]     <= '0;
-      copy_lane       <= '0;
-      copy_select     <= '0;
+      tap_lane        <= '0;
+      tap_select      <= '0;
       history_wanted  <= 1'b0;
       history_stage   <= '0;
       impulse_request <= 1'b0;
@@ -621,12 +667,13 @@ module prs_unit (
       previous_re     <= '0;
       previous_im     <= '0;
     end else begin
+      scan_stage     <= {scan_stage[4:0], scan_issue};
       copy_stage     <= {copy_stage[1:0], copy_issue};
-      copy_tag[0]    <= copy_count[6:0];
+      copy_tag[0]    <= tap_count[6:0];
       copy_tag[1]    <= copy_tag[0];
       copy_tag[2]    <= copy_tag[1];
-      copy_lane      <= {copy_lane[1:0], tap[0]};
-      copy_select    <= {copy_select[1:0], ^tap[10:1]};
+      tap_lane       <= {tap_lane[1:0], tap[0]};
+      tap_select     <= {tap_select[1:0], ^tap[10:1]};
       history_stage  <= {history_stage[1:0], 1'b0};
       impulse_request <= 1'b0;
       impulse_write   <= 1'b0;
@@ -653,13 +700,38 @@ module prs_unit (
         impulse_request <= 1'b1;
         impulse_write   <= 1'b1;
         impulse_address <= {copy_frame, copy_tag[2]};
-        impulse_wdata   <= copy_lane[2] ? bank_rdata[copy_select[2]][63:32]
-                                        : bank_rdata[copy_select[2]][31:0];
+        impulse_wdata   <= tap_word;
         if (copy_tag[2] == 7'd64) begin
-          peak_re <= copy_lane[2] ? bank_rdata[copy_select[2]][47:32] : bank_rdata[copy_select[2]][15:0];
-          peak_im <= copy_lane[2] ? bank_rdata[copy_select[2]][63:48] : bank_rdata[copy_select[2]][31:16];
+          peak_re <= tap_word[15:0];
+          peak_im <= tap_word[31:16];
         end
       end
+
+      if (abort) begin
+        scan_stage      <= '0;
+        copy_stage      <= '0;
+        history_wanted  <= 1'b0;
+        history_stage   <= '0;
+        impulse_request <= 1'b0;
+        impulse_write   <= 1'b0;
+      end
+    end
+  end
+
+  assign tap_word = tap_lane[2] ? bank_rdata[tap_select[2]][63:32] : bank_rdata[tap_select[2]][31:0];
+
+  // Take the first scanned tap with at least an eighth of the peak power.
+  // The scan ends at the peak, which always qualifies. The pass counter
+  // position is free after the pass and counts the squared taps here.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_found <= 1'b0;
+      first_path  <= '0;
+    end else if (state == INVERSE) begin
+      first_found <= 1'b0;
+    end else if (scan_stage[5] && !first_found && total_re[31:0] >= {3'd0, peak_power[31:3]}) begin
+      first_found <= 1'b1;
+      first_path  <= peak_position - 11'd511 + position;
     end
   end
 
@@ -674,7 +746,8 @@ module prs_unit (
     end
   end
 
-  assign busy = (state != IDLE) | done | (|stage) | carrier_valid | (|copy_stage) | impulse_request;
+  assign busy = (state != IDLE) | complete | (|stage) | carrier_valid | (|scan_stage) | (|copy_stage) |
+                impulse_request;
 
   // Check only from 100 ns on. From a random power-up state a domain runs
   // for up to two edges before its synchronized reset asserts.

@@ -277,4 +277,10 @@ module symbol_writer (
     end
   end
 
+  // Check only from 100 ns on. From a random power-up state a domain runs
+  // for up to two edges before its synchronized reset asserts.
+  // Check that every sample of a PRS or data window is stored
+  symbol_stored: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
+    y_valid && (start_now || active) && symbol_kind |-> store);
+
 endmodule

@@ -10,6 +10,7 @@ module alignment (
   input  logic               cfg_acq_gi,
   input  logic               cfg_track,
   input  logic signed [23:0] cfg_freq,
+  input  logic        [4:0]  cfg_soft_shift,
   output logic               shadow_load_ok,
 
   // sample strobes at the stage that feeds the partition pins
@@ -31,6 +32,7 @@ module alignment (
   input  logic        [3:0]  cir_gi_done,
   input  logic        [10:0] cir_peak_pos [4],
   input  logic        [31:0] cir_peak_pwr [4],
+  input  logic        [10:0] cir_peak_first [4],
   input  logic signed [31:0] cir_f2f_re   [4],
   input  logic signed [31:0] cir_f2f_im   [4],
   input  logic signed [31:0] cir_gi_re    [4],
@@ -39,9 +41,11 @@ module alignment (
   output logic        [7:0]  cir_rd_addr,
   input  logic        [31:0] cir_rd_data  [4],
 
-  // readout in progress, to the demodulator
+  // readout in progress, to the combiner and demodulator
   output logic               rd_prs,
   output logic               rd_send,
+  output logic        [3:0]  rd_mask,
+  output logic        [4:0]  rd_shift,
 
   // fourth-power sum of the last data symbol, from the demodulator
   input  logic signed [44:0] z4_re,
@@ -53,6 +57,7 @@ module alignment (
   output logic        [3:0]  peak_count,
   output logic        [10:0] shared_peak,
   output logic signed [8:0]  win_move,
+  output logic        [3:0]  peak_taken,
   output logic signed [23:0] loop_corr,
   output logic        [15:0] prs_cycles
 );
@@ -60,8 +65,8 @@ module alignment (
   logic               slot_late;
   logic               running;
   logic               move_allowed;
-  logic               prs_start;
   logic               prs_end;
+  logic        [3:0]  window_mask;
   logic               history_frame;
   logic               peak_start;
   logic               peak_result;
@@ -91,6 +96,7 @@ module alignment (
     .cfg_run        (cfg_run),
     .cfg_mask       (cfg_mask),
     .cfg_acq_gi     (cfg_acq_gi),
+    .cfg_soft_shift (cfg_soft_shift),
     .shadow_load_ok (shadow_load_ok),
     .slot_late      (slot_late),
     .slot_end       (ctl_slot),
@@ -103,12 +109,14 @@ module alignment (
     .ctl_rd_start   (ctl_rd_start),
     .rd_prs         (rd_prs),
     .rd_send        (rd_send),
+    .rd_mask        (rd_mask),
+    .rd_shift       (rd_shift),
     .peak_result    (peak_result),
     .peak_move      (peak_move),
     .peak_slope     (peak_slope),
     .move_allowed   (move_allowed),
-    .prs_start      (prs_start),
     .prs_end        (prs_end),
+    .window_mask    (window_mask),
     .history_frame  (history_frame),
     .to_fine        (to_fine),
     .track_ok       (track_ok),
@@ -127,9 +135,8 @@ module alignment (
     .clk           (clk),
     .rst_n         (rst_n),
     .running       (running),
-    .cfg_mask      (cfg_mask),
-    .prs_start     (prs_start),
     .prs_end       (prs_end),
+    .window_mask   (window_mask),
     .history_frame (history_frame),
     .move_allowed  (move_allowed),
     .start         (peak_start),
@@ -139,6 +146,8 @@ module alignment (
     .cir_done      (cir_done),
     .cir_peak_pos  (cir_peak_pos),
     .cir_peak_pwr  (cir_peak_pwr),
+    .cir_peak_first (cir_peak_first),
+    .taken         (peak_taken),
     .cir_rd_en     (cir_rd_en),
     .cir_rd_addr   (cir_rd_addr),
     .cir_rd_data   (cir_rd_data),

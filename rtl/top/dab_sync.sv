@@ -94,6 +94,7 @@ module dab_sync (
   logic [3:0]         wc_first;
   logic [10:0]        cir_peak_pos [4];
   logic [31:0]        cir_peak_pwr [4];
+  logic [10:0]        cir_peak_first [4];
   logic signed [31:0] cir_f2f_re [4];
   logic signed [31:0] cir_f2f_im [4];
   logic [3:0]         cir_done;
@@ -117,6 +118,9 @@ module dab_sync (
   logic signed [15:0] sum_im;
   logic               rd_prs;
   logic               rd_send;
+  logic [3:0]         rd_mask;
+  logic [4:0]         rd_shift;
+  logic [3:0]         peak_taken;
   logic               soft_valid;
   logic               soft_first;
   logic               soft_send;
@@ -205,6 +209,7 @@ module dab_sync (
     .wc_first      (wc_first[0]),
     .cir_peak_pos  (cir_peak_pos[0]),
     .cir_peak_pwr  (cir_peak_pwr[0]),
+    .cir_peak_first (cir_peak_first[0]),
     .cir_f2f_re    (cir_f2f_re[0]),
     .cir_f2f_im    (cir_f2f_im[0]),
     .cir_done      (cir_done[0]),
@@ -246,6 +251,7 @@ module dab_sync (
     .wc_first      (wc_first[1]),
     .cir_peak_pos  (cir_peak_pos[1]),
     .cir_peak_pwr  (cir_peak_pwr[1]),
+    .cir_peak_first (cir_peak_first[1]),
     .cir_f2f_re    (cir_f2f_re[1]),
     .cir_f2f_im    (cir_f2f_im[1]),
     .cir_done      (cir_done[1]),
@@ -287,6 +293,7 @@ module dab_sync (
     .wc_first      (wc_first[2]),
     .cir_peak_pos  (cir_peak_pos[2]),
     .cir_peak_pwr  (cir_peak_pwr[2]),
+    .cir_peak_first (cir_peak_first[2]),
     .cir_f2f_re    (cir_f2f_re[2]),
     .cir_f2f_im    (cir_f2f_im[2]),
     .cir_done      (cir_done[2]),
@@ -328,6 +335,7 @@ module dab_sync (
     .wc_first      (wc_first[3]),
     .cir_peak_pos  (cir_peak_pos[3]),
     .cir_peak_pwr  (cir_peak_pwr[3]),
+    .cir_peak_first (cir_peak_first[3]),
     .cir_f2f_re    (cir_f2f_re[3]),
     .cir_f2f_im    (cir_f2f_im[3]),
     .cir_done      (cir_done[3]),
@@ -356,6 +364,7 @@ module dab_sync (
     .cfg_acq_gi     (cfg_acq_gi),
     .cfg_track      (cfg_track),
     .cfg_freq       (cfg_freq),
+    .cfg_soft_shift (cfg_soft_shift),
     .shadow_load_ok (shadow_load_ok),
     .smp_valid      (smp_valid),
     .ctl_freq       (ctl_freq),
@@ -371,6 +380,7 @@ module dab_sync (
     .cir_gi_done    (cir_gi_done),
     .cir_peak_pos   (cir_peak_pos),
     .cir_peak_pwr   (cir_peak_pwr),
+    .cir_peak_first (cir_peak_first),
     .cir_f2f_re     (cir_f2f_re),
     .cir_f2f_im     (cir_f2f_im),
     .cir_gi_re      (cir_gi_re),
@@ -380,6 +390,8 @@ module dab_sync (
     .cir_rd_data    (cir_rd_data),
     .rd_prs         (rd_prs),
     .rd_send        (rd_send),
+    .rd_mask        (rd_mask),
+    .rd_shift       (rd_shift),
     .z4_re          (z4_re),
     .z4_im          (z4_im),
     .state          (state),
@@ -387,6 +399,7 @@ module dab_sync (
     .peak_count     (peak_count),
     .shared_peak    (shared_peak),
     .win_move       (win_move),
+    .peak_taken     (peak_taken),
     .loop_corr      (loop_corr),
     .prs_cycles     (prs_cycles)
   );
@@ -395,7 +408,7 @@ module dab_sync (
   combiner u_combiner (
     .clk         (core_clock),
     .rst_n       (core_reset_n),
-    .enable      (cfg_mask),
+    .enable      (rd_mask),
     .wc_re       (wc_re),
     .wc_im       (wc_im),
     .wc_valid    (wc_valid),
@@ -419,7 +432,7 @@ module dab_sync (
     .rd_start    (ctl_rd_start),
     .rd_prs      (rd_prs),
     .rd_send     (rd_send),
-    .soft_shift  (cfg_soft_shift),
+    .soft_shift  (rd_shift),
     .soft_valid  (soft_valid),
     .soft_first  (soft_first),
     .soft_send   (soft_send),
@@ -527,8 +540,8 @@ module dab_sync (
     .axi_rst_n    (axi_reset_n),
     .sts_overrun  (sts_overrun),
     .sts_missed   (sts_missed),
-    .cir_done     (cir_done),
     .cir_peak_pwr (cir_peak_pwr),
+    .peak_taken   (peak_taken),
     .enable       (cfg_mask),
     .clear_toggle (clear_toggle),
     .clear_bits   (clear_bits),

@@ -8,6 +8,7 @@ module frame_control (
   input  logic               cfg_run,
   input  logic        [3:0]  cfg_mask,
   input  logic               cfg_acq_gi,
+  input  logic        [4:0]  cfg_soft_shift,
   output logic               shadow_load_ok,
 
   // slot timing
@@ -26,14 +27,16 @@ module frame_control (
   output logic               ctl_rd_start,
   output logic               rd_prs,
   output logic               rd_send,
+  output logic        [3:0]  rd_mask,
+  output logic        [4:0]  rd_shift,
 
   // shared peak
   input  logic               peak_result,
   input  logic signed [8:0]  peak_move,
   input  logic        [10:0] peak_slope,
   output logic               move_allowed,
-  output logic               prs_start,
   output logic               prs_end,
+  output logic        [3:0]  window_mask,
   output logic               history_frame,
 
   // frequency loop
@@ -75,6 +78,7 @@ module frame_control (
   logic        [6:0]  symbol;
   logic        [11:0] position;
   logic               confirmed;
+  logic signed [18:0] null_expected;
   logic        [1:0]  misses;
   logic        [2:0]  state_next;
   logic signed [8:0]  move_pending;
@@ -84,6 +88,7 @@ module frame_control (
   logic               transform_prs;
   logic               transform_send;
   logic        [6:0]  transform_symbol;
+  logic        [4:0]  transform_shift;
   logic               readout_armed;
   logic               readout_window;
   logic        [4:0]  z4_count;
@@ -116,9 +121,10 @@ module frame_control (
   assign frame_start = running && slot_end && frame_last;
   assign move        = move_valid ? move_pending : 9'sd0;
 
-  // A null end belongs to the slot before the current one, so the window
-  // around t = 2688 is shifted by one here.
-  assign in_confirm = t >= T_DETECT - 19'sd63 && t <= T_DETECT + 19'sd65;
+  // Expect the null end where the last one was seen, moved with the windows.
+  // A null end belongs to the slot before the current one, so the expected
+  // time holds one more than its frame time.
+  assign in_confirm = t >= null_expected - 19'sd64 && t <= null_expected + 19'sd64;
 
   // Next state
   always_comb begin
@@ -178,9 +184,11 @@ module frame_control (
   assign z4_qualify = !transform_prs && rd_send && readout_window &&
                       transform_symbol >= 7'd1 && transform_symbol <= 7'd73;
 
-  // Readout handshake with the branches
-  assign xf_enabled = sts_xf_done & cfg_mask;
-  assign xf_all     = cfg_mask != 4'b0 && xf_enabled == cfg_mask;
+  // Readout handshake with the branches that took the window. A load at a
+  // frame start falls between the last window of a frame and its readout, so
+  // the window's own branch_mask and soft_shift are kept until then.
+  assign xf_enabled = sts_xf_done & window_mask;
+  assign xf_all     = window_mask != 4'b0 && xf_enabled == window_mask;
   assign xf_none    = xf_enabled == 4'b0;
 
   // States and frame time
@@ -194,6 +202,7 @@ module frame_control (
       symbol         <= '0;
       position       <= '0;
       confirmed      <= 1'b0;
+      null_expected  <= T_DETECT + 19'sd1;
       misses         <= '0;
     end else begin
       state          <= state_next;
@@ -207,8 +216,9 @@ module frame_control (
         in_null   <= 1'b0;
         symbol    <= '0;
         position  <= slot_end ? 12'd34 : 12'd33;
-        confirmed <= 1'b1;
-        misses    <= '0;
+        confirmed     <= 1'b1;
+        null_expected <= T_DETECT + 19'sd1;
+        misses        <= '0;
       end else if (running) begin
 
         // Step the frame time at each slot end
@@ -235,9 +245,11 @@ module frame_control (
 
         // Confirm the frame and count misses
         if (frame_start) begin
-          confirmed <= 1'b0;
+          confirmed     <= 1'b0;
+          null_expected <= null_expected - 19'(move);
         end else if (null_seen && in_confirm) begin
-          confirmed <= 1'b1;
+          confirmed     <= 1'b1;
+          null_expected <= t;
         end
         if (slot_end && t == T_MISS) begin
           misses <= confirmed ? 2'd0 : misses + 2'd1;
@@ -293,9 +305,13 @@ module frame_control (
       transform_prs    <= 1'b0;
       transform_send   <= 1'b0;
       transform_symbol <= '0;
+      transform_shift  <= '0;
+      window_mask      <= '0;
       ctl_rd_start   <= 1'b0;
       rd_prs         <= 1'b0;
       rd_send        <= 1'b0;
+      rd_mask        <= '0;
+      rd_shift       <= '0;
       readout_armed  <= 1'b1;
       readout_window <= 1'b0;
       z4_count       <= '0;
@@ -307,6 +323,8 @@ module frame_control (
         readout_armed  <= 1'b0;
         rd_prs         <= transform_prs;
         rd_send        <= !transform_prs && transform_send && running;
+        rd_mask        <= window_mask;
+        rd_shift       <= transform_shift;
         readout_window <= 1'b1;
       end else if (!readout_armed && xf_none) begin
         readout_armed <= 1'b1;
@@ -322,6 +340,8 @@ module frame_control (
         transform_prs    <= window_prs;
         transform_send   <= window_data && !acq_gi_frame;
         transform_symbol <= symbol;
+        transform_shift  <= cfg_soft_shift;
+        window_mask      <= cfg_mask;
       end
 
       // Sample z4 in the 16th cycle after the next window start
@@ -338,7 +358,6 @@ module frame_control (
   end
 
   assign z4_sample    = z4_count == 5'd1;
-  assign prs_start    = ctl_win_start && ctl_sym_kind == KIND_PRS;
   assign guard_start  = ctl_win_start && ctl_sym_kind == KIND_GUARD;
   assign prs_end      = running && slot_end && !in_null && symbol == 7'd0 && position == POS_PRS_END;
   assign symbol_first = running && slot_end && !in_null && position == POS_LAST && symbol != 7'd75;

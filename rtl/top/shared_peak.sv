@@ -4,11 +4,10 @@ module shared_peak (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               running,
-  input  logic        [3:0]  cfg_mask,
 
   // frame control
-  input  logic               prs_start,
   input  logic               prs_end,
+  input  logic        [3:0]  window_mask,
   input  logic               history_frame,
   input  logic               move_allowed,
   output logic               start,
@@ -20,6 +19,8 @@ module shared_peak (
   input  logic        [3:0]  cir_done,
   input  logic        [10:0] cir_peak_pos [4],
   input  logic        [31:0] cir_peak_pwr [4],
+  input  logic        [10:0] cir_peak_first [4],
+  output logic        [3:0]  taken,
   output logic        [3:0]  cir_rd_en,
   output logic        [7:0]  cir_rd_addr,
   input  logic        [31:0] cir_rd_data  [4],
@@ -52,11 +53,13 @@ module shared_peak (
   step_t              step;
   logic               armed;
   logic        [3:0]  seen;
+  logic        [3:0]  peak_mask;
   logic        [15:0] cycle_count;
   logic        [1:0]  branch;
   logic               found;
   logic        [31:0] best_power;
   logic        [10:0] reference_tap;
+  logic        [10:0] reference_first;
   logic        [9:0]  issue;
 
   tag_t               tag_issue;
@@ -88,7 +91,9 @@ module shared_peak (
   logic        [10:0] issue_tap;
   logic               issue_valid;
   logic        [10:0] peak_tap;
-  logic signed [11:0] peak_offset;
+  logic        [10:0] first_gap;
+  logic signed [12:0] timing_tap;
+  logic signed [12:0] peak_offset;
   logic signed [8:0]  move_next;
   logic        [33:0] total_next;
   logic signed [15:0] square_in;
@@ -98,9 +103,12 @@ module shared_peak (
   logic signed [16:0] cross_product;
   logic signed [32:0] square_sum;
 
-  // Wait for every enabled branch's impulse result
-  assign done_now = (seen | cir_done) & cfg_mask;
-  assign complete = armed && cfg_mask != 4'b0 && done_now == cfg_mask;
+  // Wait for the impulse result of every branch that took the PRS window.
+  // Arming at the window's end leaves out a result of an older window that
+  // was dropped at a return to SEARCH.
+  assign taken    = armed ? cir_done & peak_mask & ~seen : 4'b0;
+  assign done_now = seen | taken;
+  assign complete = armed && peak_mask != 4'b0 && done_now == peak_mask;
 
   // History address of tap R + u in the branch being read. A read is issued
   // every other cycle, so that one squarer takes both parts.
@@ -108,18 +116,22 @@ module shared_peak (
   assign issue_branch = issue[2:1];
   assign issue_offset = issue[9:3];
   assign issue_tap    = reference_tap - cir_peak_pos[issue_branch] + 11'(issue_offset);
-  assign issue_valid  = cfg_mask[issue_branch] && issue_tap[10:7] == 4'b0;
+  assign issue_valid  = peak_mask[issue_branch] && issue_tap[10:7] == 4'b0;
 
-  // Shared peak and window move
+  // Shared peak, and the reference branch's first path where it lies earlier
   assign peak_tap    = reference_tap + 11'(best_offset) - 11'd64;
-  assign peak_offset = 12'(signed'(peak_tap)) - 12'sd32;
+  assign first_gap   = reference_first - peak_tap;
+  assign timing_tap  = first_gap[10] ? 13'(signed'(peak_tap)) + 13'(signed'(first_gap))
+                                     : 13'(signed'(peak_tap));
+  assign peak_offset = timing_tap - 13'sd32;
 
+  // Window move
   always_comb begin
     if (!move_allowed) begin
       move_next = '0;
-    end else if (peak_offset > 12'sd255) begin
+    end else if (peak_offset > 13'sd255) begin
       move_next = 9'sd255;
-    end else if (peak_offset < -12'sd256) begin
+    end else if (peak_offset < -13'sd256) begin
       move_next = -9'sd256;
     end else begin
       move_next = 9'(peak_offset);
@@ -132,11 +144,13 @@ module shared_peak (
       step          <= WAIT;
       armed         <= 1'b0;
       seen          <= '0;
+      peak_mask     <= '0;
       cycle_count   <= '0;
       branch        <= '0;
       found         <= 1'b0;
       best_power    <= '0;
       reference_tap <= '0;
+      reference_first <= '0;
       issue         <= '0;
       cir_rd_en     <= '0;
       cir_rd_addr   <= '0;
@@ -161,11 +175,12 @@ module shared_peak (
         cycle_count <= cycle_count + 16'd1;
       end
 
-      if (prs_start) begin
-        armed <= 1'b1;
-        seen  <= '0;
+      if (prs_end) begin
+        armed     <= 1'b1;
+        seen      <= '0;
+        peak_mask <= window_mask;
       end else begin
-        seen <= seen | cir_done;
+        seen <= done_now;
       end
 
       if (!running) begin
@@ -174,7 +189,7 @@ module shared_peak (
       end else begin
         case (step)
           WAIT: begin
-            if (complete && !prs_start) begin
+            if (complete && !prs_end) begin
               armed      <= 1'b0;
               start      <= 1'b1;
               prs_cycles <= cycle_count;
@@ -186,10 +201,11 @@ module shared_peak (
 
           // Take the strongest enabled branch as reference, lowest index on a tie
           SELECT: begin
-            if (cfg_mask[branch] && (!found || cir_peak_pwr[branch] > best_power)) begin
-              found         <= 1'b1;
-              best_power    <= cir_peak_pwr[branch];
-              reference_tap <= cir_peak_pos[branch];
+            if (peak_mask[branch] && (!found || cir_peak_pwr[branch] > best_power)) begin
+              found           <= 1'b1;
+              best_power      <= cir_peak_pwr[branch];
+              reference_tap   <= cir_peak_pos[branch];
+              reference_first <= cir_peak_first[branch];
             end
             branch <= branch + 2'd1;
             if (branch == 2'd3) begin

@@ -8,8 +8,10 @@ module status_regs (
   // partition pins
   input  logic [3:0]  sts_overrun,
   input  logic [3:0]  sts_missed,
-  input  logic [3:0]  cir_done,
   input  logic [31:0] cir_peak_pwr [4],
+
+  // impulse results that the shared peak takes
+  input  logic [3:0]  peak_taken,
 
   // enabled branches
   input  logic [3:0]  enable,
@@ -49,18 +51,18 @@ module status_regs (
       overrun_pulse <= sts_overrun;
       missed_pulse  <= sts_missed;
       clear_seen    <= clear_toggle;
-      overrun_fresh <= |(overrun_pulse & enable);
+      overrun_fresh <= |overrun_pulse;
       missed_fresh  <= missed_pulse & enable;
 
       // A W1C write reaches the core one edge after the AXI edge at which it
       // takes effect. Spare a flag set at that AXI edge, so that an event and
       // a clear at the same edge leave the flag set.
-      overrun <= |(overrun_pulse & enable) | (overrun & ~(clear_mask[0] & ~overrun_fresh));
+      overrun <= |overrun_pulse | (overrun & ~(clear_mask[0] & ~overrun_fresh));
       missed  <= (missed_pulse & enable) | (missed & ~(clear_mask[4:1] & ~missed_fresh));
     end
   end
 
-  // hold each branch's last peak power
+  // Hold each branch's last peak power
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
@@ -68,7 +70,7 @@ module status_regs (
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (cir_done[b]) begin
+        if (peak_taken[b]) begin
           peak_pwr[b] <= cir_peak_pwr[b];
         end
       end
