@@ -11,7 +11,14 @@ REGRESS_JOBS = 4
 REGRESS_BENCH_RUNS = window_move gi_branch3 clip_wrap
 REGRESS_CASE_RUNS = full_scale_data
 REGRESS_PULL_IN_RUNS = doppler gi150 plus60 minus90
-REGRESS_RUNS = $(REGRESS_BENCH_RUNS) $(REGRESS_CASE_RUNS) window_move_vectors \
+
+# Cases of several frames, which the model writes into the build folder at
+# run time because their samples take up to 20 MB each. Each runs under the
+# test of its own name.
+REGRESS_LONG_RUNS = two_path third_miss load_run_off load_soft load_mask_off load_mask_on
+REGRESS_LONG_CASES = $(REGRESS)/long_cases
+
+REGRESS_RUNS = $(REGRESS_LONG_RUNS) $(REGRESS_BENCH_RUNS) $(REGRESS_CASE_RUNS) window_move_vectors \
   $(addprefix pull_in_,$(REGRESS_PULL_IN_RUNS))
 
 # Sources and first clock as sign-off reads them from design.json, with the
@@ -68,6 +75,21 @@ REGRESS_CASE_TEST = freq_offset
 $(addprefix regress-,$(REGRESS_CASE_RUNS)): regress-%: $(REGRESS_BENCH)/obj/bench
 	$(call REGRESS_RUN,$*) --kind bench -- stdbuf -oL prlimit --stack=1000000000 --core=0 \
 	  $(REGRESS_BENCH)/obj/bench +verilator+seed+1 +test=$(REGRESS_CASE_TEST) +case=$* +period_ns=$(REGRESS_PERIOD_NS)
+
+# Write a long case with the model, one thread. hard.hex is its last file.
+REGRESS_MODEL_FILES = $(addprefix model/,fixed_point.py prs_reference.py receiver.py transmitter.py gen_cases.py \
+  gen_long_cases.py)
+
+.PRECIOUS: $(REGRESS_LONG_CASES)/%/hard.hex
+$(REGRESS_LONG_CASES)/%/hard.hex: $(REGRESS_MODEL_FILES)
+	@mkdir -p $(REGRESS_LONG_CASES)
+	$(REGRESS_MODEL) model/gen_long_cases.py $* --out $(REGRESS_LONG_CASES)
+
+.PHONY: $(addprefix regress-,$(REGRESS_LONG_RUNS))
+$(addprefix regress-,$(REGRESS_LONG_RUNS)): regress-%: $(REGRESS_BENCH)/obj/bench $(REGRESS_LONG_CASES)/%/hard.hex
+	$(call REGRESS_RUN,$*) --kind bench -- stdbuf -oL prlimit --stack=1000000000 --core=0 \
+	  $(REGRESS_BENCH)/obj/bench +verilator+seed+1 +test=$* +case_dir=$(REGRESS_LONG_CASES)/$* \
+	  +period_ns=$(REGRESS_PERIOD_NS)
 
 # Regenerate window_move with the model, one thread, and compare it with
 # the committed case, which the model's own tests leave out for its length

@@ -1,5 +1,6 @@
 """Self-tests of the reference model."""
 
+import functools
 import math
 import pathlib
 import sys
@@ -340,3 +341,222 @@ def test_clip_counts_in_idle_and_disabled_branches_wrap():
         assert registers[0x3C] == 3000 | 2000 << 16
         assert registers[0x40] == 1000 | 0 << 16
         assert registers[0x00] == 0xDAB50002
+
+
+def test_first_path_takes_the_earliest_tap_within_an_eighth():
+    re = np.zeros(2048, dtype=np.int64)
+    im = np.zeros(2048, dtype=np.int64)
+    re[600] = 100
+    assert fx.first_path(re, im, 600, 10000) == 600
+
+    # tap 88 lies outside the scan, tap 90 is one below power >> 3
+    re[88] = 100
+    re[90], im[90] = 32, 15
+    im[140] = 35
+    re[300] = 50
+    assert fx.first_path(re, im, 600, 10000) == 300
+    re[140] = 5
+    assert fx.first_path(re, im, 600, 10000) == 140
+    re[89] = 36
+    assert fx.first_path(re, im, 600, 10000) == 89
+
+    # scan across tap 0
+    re[:] = 0
+    im[:] = 0
+    re[10] = -200
+    im[2040] = 80
+    re[1545] = 200
+    assert fx.first_path(re, im, 10, 40000) == 2040
+
+
+def path_samples(paths):
+    """Phase reference samples of a channel with (delay, amplitude) paths, each delay in whole taps."""
+    k = rx.CARRIERS
+    reference = np.exp(1j * np.pi / 2 * np.array(phase_table()))
+    spectrum = np.zeros(2048, dtype=complex)
+    for delay, amplitude in paths:
+        spectrum[k % 2048] += amplitude * reference * np.exp(-2j * np.pi * k * delay / 2048)
+    y = np.fft.ifft(spectrum) * 2048
+    return np.round(y.real).astype(np.int64), np.round(y.imag).astype(np.int64)
+
+
+@pytest.mark.parametrize("paths, peak, first", [
+    ([(20, 60), (220, 100)], 220, 20),
+    ([(20, 30), (220, 100)], 220, 220),
+    ([(-8, 70), (10, 100)], 10, 2040),
+    ([(-310, 90), (210, 100)], 210, 210),
+])
+def test_branch_finds_the_first_path_of_two(paths, peak, first):
+    branch = rx.Branch(0)
+    branch.prs(*path_samples(paths), 32, 0)
+    assert branch.peak_pos == peak
+    assert branch.first_pos == first
+
+
+def shared_peak_of(paths_by_branch, state=rx.ACQ, confirmed=True):
+    receiver = rx.Receiver(rx.Config(ctrl=0x2F1))
+    receiver.state = state
+    receiver.confirmed = confirmed
+    for b, paths in enumerate(paths_by_branch):
+        receiver.branches[b].prs(*path_samples(paths), 32, 0)
+    receiver.shared(list(range(len(paths_by_branch))))
+    return receiver
+
+
+def test_window_move_follows_the_first_path_of_the_reference_branch():
+    # branch 0 is the reference, and branch 1's earlier first path is not used
+    receiver = shared_peak_of([[(20, 60), (220, 100)], [(5, 60), (220, 90)], [(220, 80)], [(220, 70)]])
+    assert (receiver.shared_peak, receiver.timing, receiver.move) == (220, 20, -12)
+    assert receiver.slope == 232
+
+    # take the first path across tap 0 as a negative tap
+    receiver = shared_peak_of([[(-8, 70), (10, 100)]])
+    assert (receiver.shared_peak, receiver.timing, receiver.move, receiver.slope) == (10, -8, -40, 50)
+
+    # keep the shared peak when the reference branch's first path lies after it
+    receiver = shared_peak_of([[(230, 100)], [(200, 95)], [(200, 95)], [(200, 95)]])
+    assert [branch.first_pos for branch in receiver.branches] == [230, 200, 200, 200]
+    assert (receiver.shared_peak, receiver.timing, receiver.move) == (200, 200, 168)
+
+    # limit the move, and hold it in an unconfirmed frame
+    receiver = shared_peak_of([[(500, 60), (900, 100)]])
+    assert (receiver.shared_peak, receiver.timing, receiver.move) == (900, 500, 255)
+    receiver = shared_peak_of([[(20, 60), (220, 100)]], state=rx.FINE, confirmed=False)
+    assert (receiver.timing, receiver.move, receiver.slope) == (20, 0, 220)
+
+
+def echo_record(seed, delay, gain):
+    """Two frames on a first path and one echo, the second frame up to data symbol 4."""
+    rng = np.random.default_rng(seed)
+    symbols = gen_cases.first_frame(rng, tx.SYMBOLS)
+    symbols += tx.frame_symbols(rng, gen_cases.LEAD_IN + tx.FRAME_LENGTH, 0, 6, previous=symbols[-1].carriers)
+    channel = tx.Channel(slots=symbols[-1].start + tx.SYMBOL_LENGTH, level=gen_cases.LEVEL / 2,
+                         snr_db=gen_cases.SNR_DB, seed=seed, delays=(3.0, 5.0, 4.0, 6.0),
+                         echoes=((delay, gain, 0.0),))
+    return tx.receive(symbols, channel)
+
+
+def test_strong_late_echo_keeps_the_frame_confirmed():
+    # The echo is 300 samples late and 5% stronger than the first path. Timed
+    # from the echo, the windows would move 255 samples and the next null end
+    # would fall far outside the confirmation range.
+    re, im, valid = echo_record(31, 300, 1.05)
+    receiver = rx.Receiver(rx.Config(ctrl=0x2F1))
+    result = receiver.run(re, im, valid)
+    prs = [(entry["first"][0], entry["shared"], entry["timing"], entry["move"])
+           for entry in result.symbols if entry["kind"] == "PRS"]
+    print(f"first path, shared peak, timing tap and move of each frame: {prs}")
+    assert prs == [(36, 336, 36, 4), (32, 332, 32, 0)]
+    assert receiver.frame_zero[1] - receiver.frame_zero[0] == rx.SLOTS_PER_FRAME + 4
+    assert receiver.confirmed and receiver.misses == 0
+    assert result.registers[0x18] & 0xF == 1 | rx.FINE << 1
+    assert result.registers[0x20] == 332
+
+
+@functools.cache
+def whole_frame():
+    """A whole frame and the start of the next, with t = 0 at slot 639."""
+    rng = np.random.default_rng(32)
+    symbols = gen_cases.first_frame(rng, tx.SYMBOLS)
+    channel = tx.Channel(slots=gen_cases.LEAD_IN + tx.FRAME_LENGTH + 64, level=gen_cases.LEVEL,
+                         snr_db=gen_cases.SNR_DB, seed=32)
+    return tx.receive(symbols, channel)
+
+
+def test_run_cleared_at_a_frame_start_drops_the_last_symbol():
+    re, im, valid = whole_frame()
+    running = rx.Config(ctrl=0x2F1)
+    stopped = rx.Config(ctrl=0x2F0)
+    overrun = {(0, 74): 1000}
+    kept = rx.Receiver(running, overrun=overrun)
+    kept_result = kept.run(re, im, valid)
+    dropped = rx.Receiver(running, commits=[(100000, stopped)], overrun=overrun)
+    dropped_result = dropped.run(re, im, valid)
+
+    # compare with the output up to the window close of symbol 75
+    close = 639 + rx.symbol_start(75) + rx.GUARD_LENGTH - rx.ADVANCE + rx.USEFUL_LENGTH - 1
+    before = rx.Receiver(running, overrun=overrun)
+    before_result = before.run(re[:, :close], im[:, :close], valid[:, :close])
+    assert len(before_result.beats) == 73 * 1536 + 1000
+    assert before.frame_zero == dropped.frame_zero[:1] and len(dropped.frame_zero) == 2
+
+    # send symbol 75 while running, and drop it whole once run is cleared
+    assert len(kept_result.beats) == 74 * 1536 + 1000
+    assert kept_result.beats[:len(before_result.beats)] == before_result.beats
+    assert kept_result.registers[0x38] == 1536
+    assert dropped_result.beats == before_result.beats
+    assert dropped_result.registers[0x38] == 1000
+    assert dropped_result.registers[0x18] & 0x1F == rx.IDLE << 1
+    assert all(np.array_equal(a, b) for a, b in zip(dropped.prev_c, before.prev_c))
+    assert dropped_result.symbols[-1] == dict(frame=0, symbol=75, kind="DATA", angle=None, state="ACQ", beats=0)
+
+    # settle a record that ends before the frame start as that frame start will
+    end = close + 10
+    for config, beats in ((running, 74 * 1536 + 1000), (stopped, 73 * 1536 + 1000)):
+        result = rx.Receiver(running, commits=[(100000, config)], overrun=overrun).run(
+            re[:, :end], im[:, :end], valid[:, :end])
+        assert len(result.beats) == beats
+
+
+def test_other_load_at_a_frame_start_keeps_the_last_symbol_in_its_frame():
+    re, im, valid = whole_frame()
+    running = rx.Config(ctrl=0x2F1)
+    plain = rx.Receiver(running).run(re, im, valid)
+    for changed in (rx.Config(ctrl=0x2B1), rx.Config(ctrl=0x2F1, soft=11), rx.Config(ctrl=0x211, soft=4)):
+        result = rx.Receiver(running, commits=[(100000, changed)]).run(re, im, valid)
+        assert result.beats == plain.beats
+        assert result.registers[0x18] & 0x1F == 1 | rx.FINE << 1
+
+
+def frames_with_three_misses(seed):
+    """Frame 0, three frames without a null symbol, and frame 4 up to data symbol 3."""
+    rng = np.random.default_rng(seed)
+    symbols = gen_cases.first_frame(rng, tx.SYMBOLS)
+    for frame in range(1, 5):
+        start = gen_cases.LEAD_IN + frame * tx.FRAME_LENGTH
+        part = tx.frame_symbols(rng, start, 0, 5 if frame == 4 else tx.SYMBOLS + 1, previous=symbols[-1].carriers)
+
+        # fill the null symbol of frames 1 to 3 so that no null end is found there
+        if frame < 4:
+            part[0].carriers = np.exp(1j * np.pi / 4 * (2 * rng.integers(0, 4, 1536) + 1))
+        symbols += part
+    channel = tx.Channel(slots=symbols[-1].start + tx.SYMBOL_LENGTH, level=gen_cases.LEVEL,
+                         snr_db=gen_cases.SNR_DB, seed=seed)
+    return tx.receive(symbols, channel)
+
+
+def test_third_miss_drops_the_phase_reference_in_progress():
+    # With track cleared L stays 0, so the rotator phase of both runs agrees.
+    config = rx.Config(ctrl=0x0F1)
+    re, im, valid = frames_with_three_misses(33)
+    receiver = rx.Receiver(config)
+    result = receiver.run(re, im, valid)
+    results = [entry for entry in result.symbols if entry["kind"] == "PRS"]
+    assert len(receiver.frame_zero) == 5 and len(results) == 4
+    assert result.registers[0x18] & 0xF03F == 4 << 12 | rx.ACQ << 1
+    assert result.registers[0x1C] == 0
+
+    # keep PEAK, PEAK_PWR0 to PEAK_PWR3 and peak_count from frame 2 through the third miss
+    third = receiver.frame_zero[3]
+    views = []
+    for end in (third + 3999, third + 40000):
+        stop = rx.Receiver(config)
+        views.append(stop.run(re[:, :end], im[:, :end], valid[:, :end]).registers)
+        if end < third + 4000:
+            assert stop.misses == 2 and stop.window["info"][2] == rx.PRS
+        else:
+            assert stop.state == rx.SEARCH and stop.window is None and stop.t is None
+    peak_registers = [[registers[offset] for offset in (0x20, 0x28, 0x2C, 0x30, 0x34)] for registers in views]
+    assert peak_registers[0] == peak_registers[1]
+    assert [registers[0x18] >> 12 & 0xF for registers in views] == [3, 3]
+    assert views[0][0x18] >> 1 & 7 in (rx.FINE, rx.TRACK) and views[1][0x18] >> 1 & 7 == rx.SEARCH
+
+    # acquire frame 4 as a receiver that starts in its lead-in does
+    start = (receiver.frame_zero[4] - 640) // rx.BLOCK * rx.BLOCK
+    fresh = rx.Receiver(config)
+    fresh_result = fresh.run(re[:, start:], im[:, start:], valid[:, start:])
+    assert fresh.frame_zero[0] + start == receiver.frame_zero[4]
+    assert len(fresh_result.beats) == 3 * 1536
+    assert result.beats[-len(fresh_result.beats):] == fresh_result.beats
+    for offset in (0x1C, 0x20, 0x28, 0x2C, 0x30, 0x34, 0x38):
+        assert result.registers[offset] == fresh_result.registers[offset]

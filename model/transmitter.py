@@ -60,6 +60,8 @@ class Channel:
     level: float = 512.0
     snr_db: float = 30.0
     dropped: list = field(default_factory=list)
+    echoes: tuple = ()
+    silent: tuple = ()
     seed: int = 1
 
 
@@ -74,24 +76,33 @@ def receive(symbols, channel):
     k = np.fft.fftfreq(USEFUL_LENGTH, 1.0 / USEFUL_LENGTH)
     re = np.zeros((4, n), dtype=np.int64)
     im = np.zeros((4, n), dtype=np.int64)
+
+    # each echo is (delay after the first path, gain, phase), relative to the first path
+    paths = ((0.0, 1.0, 0.0),) + tuple(channel.echoes)
     for b in range(4):
         signal = np.zeros(n, dtype=complex)
         for symbol in symbols:
             if symbol.carriers is None:
                 continue
-            delay = channel.delays[b] + channel.drift * symbol.start
-            spectrum = np.zeros(USEFUL_LENGTH, dtype=complex)
-            spectrum[BINS] = symbol.carriers
-            spectrum *= np.exp(-2j * np.pi * k * delay / USEFUL_LENGTH)
-            wave = np.fft.ifft(spectrum) * USEFUL_LENGTH
-            first = int(np.ceil(symbol.start + delay))
-            last = int(np.ceil(symbol.start + symbol.length + delay))
-            first_clip, last_clip = max(first, 0), min(last, n)
-            if first_clip >= last_clip:
-                continue
-            index = np.arange(first_clip, last_clip)
-            signal[index] += wave[(index - symbol.start - GUARD_LENGTH) % USEFUL_LENGTH]
+            for path_delay, path_gain, path_phase in paths:
+                delay = channel.delays[b] + path_delay + channel.drift * symbol.start
+                spectrum = np.zeros(USEFUL_LENGTH, dtype=complex)
+                spectrum[BINS] = symbol.carriers
+                spectrum *= np.exp(-2j * np.pi * k * delay / USEFUL_LENGTH)
+                wave = np.fft.ifft(spectrum) * USEFUL_LENGTH * path_gain * np.exp(1j * path_phase)
+                first = int(np.ceil(symbol.start + delay))
+                last = int(np.ceil(symbol.start + symbol.length + delay))
+                first_clip, last_clip = max(first, 0), min(last, n)
+                if first_clip >= last_clip:
+                    continue
+                index = np.arange(first_clip, last_clip)
+                signal[index] += wave[(index - symbol.start - GUARD_LENGTH) % USEFUL_LENGTH]
         signal *= amplitude * channel.gains[b] * np.exp(1j * channel.phases[b]) * rotation
+
+        # leave noise alone in the silent stretches, each (first slot, end slot)
+        for first_slot, end_slot in channel.silent:
+            signal[max(first_slot, 0):min(end_slot, n)] = 0
+
         noise = noise_rms / np.sqrt(2) * (rng.standard_normal(n) + 1j * rng.standard_normal(n))
         signal += noise
         re[b] = np.clip(np.round(signal.real), -2048, 2047).astype(np.int64)

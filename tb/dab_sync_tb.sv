@@ -15,10 +15,11 @@ module dab_sync_tb;
   localparam int GUARD_CYCLES = 28728;
 
   // memory depths and limits
-  localparam int SAMPLE_DEPTH = 1 << 19;
-  localparam int SOFT_DEPTH = 1 << 18;
+  localparam int SAMPLE_DEPTH = 1 << 20;
+  localparam int SOFT_DEPTH = 1 << 19;
   localparam int EXPECT_DEPTH = 64;
-  localparam int SYMBOL_DEPTH = 256;
+  localparam int SYMBOL_DEPTH = 1024;
+  localparam int TIMED_DEPTH = 64;
   localparam int CLIP_HISTORY = 256;
   localparam int PRINTED_MISMATCHES = 10;
 
@@ -42,6 +43,11 @@ module dab_sync_tb;
   // STATUS fields
   localparam int STATUS_LOAD_PENDING = 4;
   localparam int STATUS_OVERRUN = 5;
+
+  // timed writes and polls of the long cases
+  localparam int WRITE_OFFSET_CYCLES = 28;
+  localparam int POLL_SLOTS = 400;
+  localparam int PRS_CYCLES_LIMIT = 28728;
 
   // sink modes
   localparam int SINK_HIGH = 0;
@@ -172,6 +178,12 @@ module dab_sync_tb;
   logic [31:0] config_soft;
   logic [31:0] config_null;
   int reference_branch;
+  logic [72:0] write_mem [0:TIMED_DEPTH-1];
+  logic [104:0] check_mem [0:TIMED_DEPTH-1];
+  logic [4:0] hard_mem [0:SOFT_DEPTH-1];
+  int write_count;
+  int check_count;
+  int hard_count;
 
   // sample stream
   bit stream_on = 1'b0;
@@ -218,6 +230,17 @@ module dab_sync_tb;
   longint axi_quiet_to = 0;
   longint core_reset_from = 64'h7FFFFFFFFFFFFFFF;
   longint core_reset_to = 0;
+
+  // figures of each symbol and the states seen by polling
+  longint symbol_magnitude [0:SYMBOL_DEPTH-1];
+  int symbol_limits [0:SYMBOL_DEPTH-1];
+  int symbol_decisions [0:SYMBOL_DEPTH-1];
+  int symbol_agree [0:SYMBOL_DEPTH-1];
+  string state_history;
+  string state_letter;
+  bit overrun_polled;
+  int check_groups;
+  logic [31:0] check_group_values [0:TIMED_DEPTH-1][0:6];
 
   // shift clock, 25 MHz
   localparam real SCAN_PERIOD_NS = 40.0;
@@ -384,6 +407,9 @@ module dab_sync_tb;
   function automatic void take_beat(input logic [16:0] got);
     logic [16:0] expected;
     longint edge_now;
+    int symbol;
+    int soft_re;
+    int soft_im;
     edge_now = cycle + 1;
     if ($isunknown(got))
       report_error($sformatf("beat %0d carries unknown bits: %05h", beat_total, got));
@@ -395,6 +421,33 @@ module dab_sync_tb;
       symbol_seen++;
       beat_position = 0;
       $display("cycle %0d: symbol %0d starts at beat %0d", edge_now, symbol_seen - 1, beat_total);
+      if (symbol_seen <= SYMBOL_DEPTH) begin
+        symbol_magnitude[symbol_seen - 1] = 0;
+        symbol_limits[symbol_seen - 1] = 0;
+        symbol_decisions[symbol_seen - 1] = 0;
+        symbol_agree[symbol_seen - 1] = 0;
+      end
+    end
+
+    // add the beat to its symbol's figures
+    if (symbol_seen > 0 && symbol_seen <= SYMBOL_DEPTH && !$isunknown(got)) begin
+      symbol = symbol_seen - 1;
+      soft_re = $signed(got[15:8]);
+      soft_im = $signed(got[7:0]);
+      symbol_magnitude[symbol] += longint'(soft_re < 0 ? -soft_re : soft_re);
+      symbol_magnitude[symbol] += longint'(soft_im < 0 ? -soft_im : soft_im);
+      if (soft_re == 127 || soft_re == -128)
+        symbol_limits[symbol]++;
+      if (soft_im == 127 || soft_im == -128)
+        symbol_limits[symbol]++;
+
+      // A zero soft value agrees with either quadrant.
+      if (expect_index < SOFT_DEPTH && hard_mem[expect_index][4:2] == 3'b001) begin
+        symbol_decisions[symbol]++;
+        if ((soft_re == 0 || got[15] == hard_mem[expect_index][1])
+            && (soft_im == 0 || got[7] == hard_mem[expect_index][0]))
+          symbol_agree[symbol]++;
+      end
     end
 
     if (expect_index >= soft_count) begin
@@ -883,6 +936,12 @@ module dab_sync_tb;
     end
     for (int n = 0; n < 4; n++)
       config_mem[n] = {1'b1, 32'b0};
+    for (int n = 0; n < TIMED_DEPTH; n++) begin
+      write_mem[n] = {1'b1, 72'b0};
+      check_mem[n] = {1'b1, 104'b0};
+    end
+    for (int n = 0; n < SOFT_DEPTH; n++)
+      hard_mem[n] = 5'h10;
 
     // read the files
     path = {case_dir, "/config.hex"};
@@ -915,6 +974,15 @@ module dab_sync_tb;
     path = {case_dir, "/saturations.txt"};
     if (file_exists(path))
       check_saturations(path);
+    path = {case_dir, "/commits.hex"};
+    if (file_exists(path))
+      $readmemh(path, write_mem);
+    path = {case_dir, "/checks.hex"};
+    if (file_exists(path))
+      $readmemh(path, check_mem);
+    path = {case_dir, "/hard.hex"};
+    if (file_exists(path))
+      $readmemh(path, hard_mem);
 
     // count the lines
     for (int n = 0; n < 4; n++)
@@ -940,6 +1008,22 @@ module dab_sync_tb;
     for (int n = 0; n < expect_count; n++)
       if (mask_mem[n][32] !== 1'b0)
         mask_mem[n] = {1'b0, 32'hFFFFFFFF};
+    write_count = 0;
+    while (write_count < TIMED_DEPTH && write_mem[write_count][72] === 1'b0)
+      write_count++;
+    check_count = 0;
+    while (check_count < TIMED_DEPTH && check_mem[check_count][104] === 1'b0)
+      check_count++;
+    hard_count = 0;
+    while (hard_count < SOFT_DEPTH && hard_mem[hard_count][4] === 1'b0)
+      hard_count++;
+    for (int n = 1; n < write_count; n++)
+      if (write_mem[n][71:40] <= write_mem[n - 1][71:40])
+        report_error($sformatf("commits.hex line %0d does not lie in a later slot than the line before", n + 1));
+    if (write_count > 0 && write_mem[0][71:40] < 32'd4)
+      report_error("commits.hex starts before slot 4");
+    if (hard_count != 0 && hard_count != soft_count)
+      report_error($sformatf("hard.hex has %0d lines for %0d beats", hard_count, soft_count));
     if (sample_count == 0)
       report_error("case has no samples");
     if (soft_count > 0 && soft_mem[0][16] !== 1'b1)
@@ -957,6 +1041,9 @@ module dab_sync_tb;
     $display("case %s: %0d slots, %0d beats in %0d symbols, %0d register checks, CTRL %08h FREQ %08h SOFT %08h NULL %08h",
              case_dir, sample_count, soft_count, case_symbols, expect_count, config_ctrl, config_freq, config_soft,
              config_null);
+    if (write_count > 0 || check_count > 0 || hard_count > 0)
+      $display("case %s: %0d timed writes, %0d timed register checks, %0d transmitted quadrants", case_dir, write_count,
+               check_count, hard_count);
   endtask
 
   // find the null end as the reference branch does
@@ -1595,6 +1682,289 @@ module dab_sync_tb;
       write_reg(REG_STATUS, 32'h000003C0);
       expect_reg("STATUS.missed after its W1C write", REG_STATUS, 32'h0, 32'h000003C0);
     end
+  endtask
+
+  // wait for an edge with long sleeps, then cycle by cycle
+  task automatic wait_edge(input longint edge_number);
+    if (edge_number - cycle > 16)
+      skip_cycles(int'(edge_number - cycle - 8));
+    while (cycle < edge_number)
+      @(negedge clk_core);
+  endtask
+
+  // note the state of a STATUS read, and print each change
+  task automatic note_status(input logic [31:0] status);
+    string letter;
+    case (status[3:1])
+      3'd0: letter = "I";
+      3'd1: letter = "S";
+      3'd2: letter = "A";
+      3'd3, 3'd4: letter = "F";
+      default: letter = "?";
+    endcase
+    if (letter != state_letter) begin
+      state_history = {state_history, letter};
+      state_letter = letter;
+      $display("cycle %0d: line %0d, STATUS %08h, state %0d, states so far %s", cycle, stream_line, status, status[3:1],
+               state_history);
+    end
+    if (status[STATUS_OVERRUN] === 1'b1 && !overrun_polled) begin
+      overrun_polled = 1'b1;
+      report_error($sformatf("STATUS.overrun set at line %0d: %08h", stream_line, status));
+    end
+  endtask
+
+  // edge at which a timed write takes effect, 28 or 29 cycles into its slot
+  function automatic longint write_target(input int slot, input int parity);
+    longint target;
+    target = line_edge(slot) + longint'(WRITE_OFFSET_CYCLES);
+    if (target % 2 != longint'(parity))
+      target++;
+    return target;
+  endfunction
+
+  // Read STATUS just ahead of each timed write, so that a short state
+  // before a commit is seen as well.
+  task automatic timed_write(input int line, input int parity);
+    int slot;
+    longint target;
+    logic [31:0] status;
+    slot = int'(write_mem[line][71:40]);
+    target = write_target(slot, parity);
+    if (cycle > target - 40) begin
+      report_error($sformatf("timed write %0d for slot %0d comes too late at cycle %0d", line, slot, cycle));
+      return;
+    end
+    wait_edge(target - 40);
+    read_reg(REG_STATUS, status);
+    note_status(status);
+    wait_point_before(target - 2);
+    write_reg(write_mem[line][39:32], write_mem[line][31:0]);
+    $display("cycle %0d: wrote %08h to 0x%02h, taking effect at edge %0d in slot %0d", cycle, write_mem[line][31:0],
+             write_mem[line][39:32], write_effect_edge, slot);
+    if (write_effect_edge != target)
+      report_error($sformatf("timed write %0d took effect at edge %0d, planned %0d", line, write_effect_edge, target));
+  endtask
+
+  // Read the registers of every check line of one slot during slot + 2,
+  // and PRS_CYCLES with them.
+  task automatic timed_checks(inout int line);
+    int slot;
+    int group_line;
+    logic [31:0] data;
+    slot = int'(check_mem[line][103:72]);
+    wait_edge(line_edge(slot + 2));
+    group_line = 0;
+    while (line < check_count && int'(check_mem[line][103:72]) == slot) begin
+      read_reg(check_mem[line][71:64], data);
+      $display("slot %0d: register 0x%02h = 0x%08h, expected 0x%08h under mask 0x%08h", slot, check_mem[line][71:64],
+               data, check_mem[line][63:32], check_mem[line][31:0]);
+      check_value($sformatf("register 0x%02h after slot %0d", check_mem[line][71:64], slot), data,
+                  check_mem[line][63:32], check_mem[line][31:0]);
+      if (check_mem[line][71:64] == REG_STATUS)
+        note_status(data);
+      if (check_groups < TIMED_DEPTH && group_line < 6)
+        check_group_values[check_groups][group_line] = data & check_mem[line][31:0];
+      group_line++;
+      line++;
+    end
+    read_reg(REG_PRS_CYCLES, data);
+    $display("slot %0d: PRS_CYCLES = %0d", slot, data);
+    if (check_groups < TIMED_DEPTH)
+      check_group_values[check_groups][6] = data;
+    check_groups++;
+  endtask
+
+  // Run the timed writes and checks of a case in slot order, and poll
+  // STATUS every POLL_SLOTS slots up to the last line of the case. A poll
+  // that would delay a timed write is left out.
+  task automatic run_schedule();
+    int write_line;
+    int check_line;
+    int poll_line;
+    int parity;
+    longint write_at;
+    longint check_at;
+    longint poll_at;
+    logic [31:0] status;
+    axi_point();
+    parity = int'((cycle + 1) % 2);
+    state_history = "";
+    state_letter = "";
+    overrun_polled = 1'b0;
+    check_groups = 0;
+    write_line = 0;
+    check_line = 0;
+    poll_line = POLL_SLOTS;
+    forever begin
+      write_at = write_line < write_count ? write_target(int'(write_mem[write_line][71:40]), parity) - 64
+                                          : 64'h7FFFFFFFFFFFFFFF;
+      check_at = check_line < check_count ? line_edge(int'(check_mem[check_line][103:72]) + 2) : 64'h7FFFFFFFFFFFFFFF;
+      poll_at = poll_line < sample_count ? line_edge(poll_line) : 64'h7FFFFFFFFFFFFFFF;
+      if (write_at == 64'h7FFFFFFFFFFFFFFF && check_at == 64'h7FFFFFFFFFFFFFFF && poll_at == 64'h7FFFFFFFFFFFFFFF)
+        break;
+      if (write_at <= check_at && write_at <= poll_at) begin
+        timed_write(write_line, parity);
+        write_line++;
+      end else if (check_at <= poll_at) begin
+        timed_checks(check_line);
+      end else begin
+        if (poll_at + 200 < write_at && poll_at + 200 < check_at) begin
+          wait_edge(poll_at);
+          read_reg(REG_STATUS, status);
+          note_status(status);
+        end
+        poll_line += POLL_SLOTS;
+      end
+    end
+  endtask
+
+  // mean soft magnitude of symbol a against symbol b, in percent
+  function automatic longint magnitude_percent(input int a, input int b);
+    if (symbol_magnitude[b] == 0)
+      return 0;
+    return 100 * symbol_magnitude[a] / symbol_magnitude[b];
+  endfunction
+
+  task automatic expect_percent(input string label, input int a, input int b, input int low, input int high);
+    longint percent;
+    if (a >= symbol_seen || b >= symbol_seen) begin
+      report_error($sformatf("%s: symbols %0d and %0d did not both arrive", label, a, b));
+      return;
+    end
+    percent = magnitude_percent(a, b);
+    $display("%s: soft magnitude of stream symbol %0d is %0d%% of stream symbol %0d", label, a, percent, b);
+    if (percent < low || percent > high)
+      report_error($sformatf("%s: soft magnitude of stream symbol %0d is %0d%% of stream symbol %0d, expected %0d%% to %0d%%",
+                             label, a, percent, b, low, high));
+  endtask
+
+  task automatic expect_limits(input string label, input int symbol, input int low, input int high);
+    if (symbol >= symbol_seen) begin
+      report_error($sformatf("%s: symbol %0d did not arrive", label, symbol));
+      return;
+    end
+    $display("%s: %0d of the %0d soft values of stream symbol %0d at the 8-bit limits", label, symbol_limits[symbol],
+             2 * CARRIERS, symbol);
+    if (symbol_limits[symbol] < low || symbol_limits[symbol] > high)
+      report_error($sformatf("%s: %0d soft values of stream symbol %0d at the limits, expected %0d to %0d", label,
+                             symbol_limits[symbol], symbol, low, high));
+  endtask
+
+  // Check what holds without the model: symbols a frame, states in order,
+  // quadrants of the transmitted data, no overrun.
+  task automatic check_plain(input string frames_expected, input string states_expected);
+    string frames_seen;
+    int count;
+    int checked;
+    int wrong;
+    logic [31:0] status;
+
+    // group the symbols into frames by the gaps between their strobes
+    frames_seen = "";
+    count = 0;
+    for (int s = 0; s < symbol_seen && s < SYMBOL_DEPTH; s++) begin
+      if (s > 0 && strobe_edge[s] - strobe_edge[s - 1] > 3 * SYMBOL_CYCLES / 2) begin
+        frames_seen = {frames_seen, $sformatf("%0d ", count)};
+        count = 0;
+      end
+      count++;
+    end
+    frames_seen = {frames_seen, $sformatf("%0d", count)};
+    $display("symbols a frame: %s, expected %s", frames_seen, frames_expected);
+    if (frames_seen != frames_expected)
+      report_error($sformatf("symbols a frame %s, expected %s", frames_seen, frames_expected));
+    $display("states seen: %s, expected %s", state_history, states_expected);
+    if (state_history != states_expected)
+      report_error($sformatf("states seen %s, expected %s", state_history, states_expected));
+
+    // compare each beat's quadrant with the transmitted one
+    checked = 0;
+    wrong = 0;
+    for (int s = 0; s < symbol_seen && s < SYMBOL_DEPTH; s++) begin
+      if (symbol_decisions[s] != CARRIERS)
+        continue;
+      checked++;
+      if (symbol_agree[s] < CARRIERS * 95 / 100) begin
+        wrong++;
+        if (wrong <= 4)
+          report_error($sformatf("symbol %0d: %0d of %0d beats in the transmitted quadrant, expected 95%%", s,
+                                 symbol_agree[s], CARRIERS));
+      end
+    end
+    $display("quadrants checked in %0d symbols, %0d below 95%%", checked, wrong);
+    if (checked == 0)
+      report_error("no symbol has transmitted quadrants to check");
+
+    read_reg(REG_STATUS, status);
+    check_value("STATUS.overrun at the end", status, 32'h0, 32'h1 << STATUS_OVERRUN);
+  endtask
+
+  // Results of a dropped window must not show: every check slot reads the
+  // same PEAK, PEAK_PWR, peak_count and PRS_CYCLES, and the new phase
+  // reference adds exactly one to peak_count.
+  task automatic check_dropped_window();
+    logic [31:0] status;
+    logic [31:0] prs_cycles;
+    if (check_groups < 3) begin
+      report_error($sformatf("%0d check slots ran, expected 3", check_groups));
+      return;
+    end
+    for (int g = 1; g < check_groups; g++)
+      for (int k = 0; k < 7; k++)
+        if (k != 0 && check_group_values[g][k] !== check_group_values[0][k])
+          report_error($sformatf("value %0d of check slot %0d is %08h, %08h at the first", k, g,
+                                 check_group_values[g][k], check_group_values[0][k]));
+    for (int g = 1; g < check_groups; g++)
+      if (check_group_values[g][0][15:12] !== check_group_values[0][0][15:12])
+        report_error($sformatf("peak_count %0d at check slot %0d, %0d at the first", check_group_values[g][0][15:12], g,
+                               check_group_values[0][0][15:12]));
+    read_reg(REG_STATUS, status);
+    if (status[15:12] !== 4'(check_group_values[0][0][15:12] + 4'd1))
+      report_error($sformatf("peak_count %0d at the end, expected %0d", status[15:12],
+                             4'(check_group_values[0][0][15:12] + 4'd1)));
+    read_reg(REG_PRS_CYCLES, prs_cycles);
+    $display("PRS_CYCLES %0d after the new phase reference", prs_cycles);
+    if (prs_cycles == 32'h0 || prs_cycles > PRS_CYCLES_LIMIT)
+      report_error($sformatf("PRS_CYCLES %0d after the new phase reference, expected 1 to %0d", prs_cycles,
+                             PRS_CYCLES_LIMIT));
+  endtask
+
+  // Run a long case with its timed writes and checks, compare every beat
+  // and the end registers with the model, then check the plain properties
+  // of the case. Stream symbol n is symbol n + 1 of the first frame.
+  task automatic test_long_case();
+    run_case();
+    run_schedule();
+    wait_case_done();
+    check_expect_regs();
+    check_symbol_beats(-1);
+    case (test_name)
+      "load_soft": begin
+        check_plain("75 2", "SAF");
+        expect_limits("symbol 75 with its own frame's soft_shift 8", 74, 0, 2 * CARRIERS / 3);
+        expect_limits("symbol 1 of the next frame with soft_shift 5", 75, 2 * CARRIERS * 2 / 3, 2 * CARRIERS);
+        expect_percent("symbol 75 against symbol 74", 74, 73, 85, 115);
+      end
+      "load_mask_off": begin
+        check_plain("75 2", "SAF");
+        expect_percent("symbol 75 over its own frame's four branches", 74, 73, 85, 115);
+        expect_percent("symbol 1 of the next frame over three branches", 75, 73, 0, 80);
+      end
+      "load_mask_on": begin
+        check_plain("75 2", "SAF");
+        expect_percent("symbol 75 over its own frame's three branches", 74, 73, 85, 115);
+        expect_percent("symbol 1 of the next frame over four branches", 75, 73, 125, 1000);
+        expect_percent("symbol 2 of the next frame over four branches", 76, 73, 125, 1000);
+      end
+      "load_run_off": check_plain("75 74 2", "SAFISA");
+      "third_miss": begin
+        check_plain("75 75 75 3", "SAFSA");
+        check_dropped_window();
+      end
+      "two_path": check_plain("75 75 75 75", "SAF");
+      default: report_error({"no plain checks for ", test_name});
+    endcase
   endtask
 
   // find the first edge after a slot
@@ -2386,6 +2756,8 @@ module dab_sync_tb;
       "freq_offset", "gi_acq", "gi_branch3", "full_scale", "missed_strobe", "window_move", "prs_freq",
       "readout_limit":
         test_case_only();
+      "load_soft", "load_mask_off", "load_mask_on", "load_run_off", "third_miss", "two_path":
+        test_long_case();
       default: report_error({"unknown test ", test_name});
     endcase
     finish_bench();
