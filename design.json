@@ -85,7 +85,8 @@
       "+test=axi_regs",
       "+test=prs_freq",
       "+test=full_scale",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=first_path"
     ],
     "timescale": "1ns/1ps"
   },

@@ -41,6 +41,7 @@
       "rtl/common/sync_2ff.sv",
       "rtl/top/alignment.sv",
       "rtl/top/axi_slave.sv",
+      "rtl/top/clip_counts.sv",
       "rtl/top/clock_reset.sv",
       "rtl/top/combiner.sv",
       "rtl/top/config_regs.sv",
@@ -67,7 +68,9 @@
       "+test=workload",
       "+test=sink +seed=3",
       "+test=axi_regs",
-      "+test=readout_limit"
+      "+test=readout_limit",
+      "+test=gi_acq",
+      "+test=first_path"
     ],
     "timescale": "1ns/1ps"
   },

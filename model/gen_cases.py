@@ -165,6 +165,20 @@ def freq_offset(data_symbols=18):
     return build("freq_offset", config, channel, first_frame(rng, data_symbols + 2), data_symbols)
 
 
+def first_path(data_symbols=2):
+    rng = np.random.default_rng(17)
+    config = rx.Config(ctrl=CTRL_RUN | CTRL_MASK_ALL | CTRL_TRACK)
+
+    # An echo 100 samples late at 2.2 times the first path. The null detector
+    # takes the first path's blocks as low and ends the null symbol on the
+    # echo, so the first path lies before the window's first tap and its tap
+    # number has its high bits set.
+    channel = tx.Channel(slots=0, level=LEVEL, snr_db=SNR_DB, frequency=40.0, seed=17,
+                         delays=(3.0, 5.0, 2.0, 7.0), phases=(0.9, -2.1, 1.6, -0.3),
+                         echoes=((100.0, 2.2, 0.7),))
+    return build("first_path", config, channel, first_frame(rng, data_symbols + 2), data_symbols)
+
+
 def gi_acq():
     rng = np.random.default_rng(13)
     config = rx.Config(ctrl=CTRL_RUN | CTRL_MASK_ALL | CTRL_ACQ_GI | CTRL_TRACK)
@@ -420,6 +434,7 @@ GENERATORS = {
     "workload": workload,
     "freq_offset": freq_offset,
     "gi_acq": gi_acq,
+    "first_path": first_path,
     "gi_branch3": gi_branch3,
     "full_scale": full_scale,
     "full_scale_data": full_scale_data,

@@ -2754,7 +2754,7 @@ module dab_sync_tb;
       "scan_mode": test_scan_mode();
       "clip_wrap": test_clip_wrap();
       "freq_offset", "gi_acq", "gi_branch3", "full_scale", "missed_strobe", "window_move", "prs_freq",
-      "readout_limit":
+      "readout_limit", "first_path":
         test_case_only();
       "load_soft", "load_mask_off", "load_mask_on", "load_run_off", "third_miss", "two_path":
         test_long_case();
