@@ -167,12 +167,13 @@ def freq_offset(data_symbols=18):
 
 def first_path(data_symbols=2):
     rng = np.random.default_rng(17)
-    config = rx.Config(ctrl=CTRL_RUN | CTRL_MASK_ALL | CTRL_TRACK)
+    config = rx.Config(ctrl=CTRL_RUN | CTRL_MASK_ALL | CTRL_TRACK, soft=12)
 
     # An echo 100 samples late at 2.2 times the first path. The null detector
     # takes the first path's blocks as low and ends the null symbol on the
     # echo, so the first path lies before the window's first tap and its tap
-    # number has its high bits set.
+    # number has its high bits set. A soft_shift of 12 sets the shift's bit 2,
+    # which no other case of the sign-off runs sets.
     channel = tx.Channel(slots=0, level=LEVEL, snr_db=SNR_DB, frequency=40.0, seed=17,
                          delays=(3.0, 5.0, 2.0, 7.0), phases=(0.9, -2.1, 1.6, -0.3),
                          echoes=((100.0, 2.2, 0.7),))
