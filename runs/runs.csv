@@ -100,3 +100,11 @@ r27,dab_branch,6_final,0.000,0.000,0.139,26,0,592349,0.640,r27_release.rst
 r27,dab_sync_eco1,6_final,,,,,0,,,r27_release.rst
 r28,dab_branch,6_final,,,,,0,,,r28_release_bars.rst
 r28,dab_sync_eco1,6_final,,,,,0,,,r28_release_bars.rst
+r29,dab_branch,3_place,0.000,0.000,0.051,not routed,not routed,575096,0.622,r29_repairs.rst
+r29,dab_branch,4_cts,0.000,0.000,0.127,not routed,not routed,593175,0.641,r29_repairs.rst
+r29,dab_branch,5_1_grt,0.000,0.000,0.008,202,not routed,599561,0.648,r29_repairs.rst
+r29,dab_branch,6_final,0.000,0.000,0.041,202,0,599561,0.648,r29_repairs.rst
+r29,dab_sync,3_place,0.000,0.000,0.087,not routed,not routed,453014,0.445,r29_repairs.rst
+r29,dab_sync,4_cts,0.000,0.000,0.149,not routed,not routed,461547,0.454,r29_repairs.rst
+r29,dab_sync,5_1_grt,0.000,0.000,0.089,0,not routed,467150,0.459,r29_repairs.rst
+r29,dab_sync,6_final,0.000,0.000,0.112,0,0,467150,0.459,r29_repairs.rst
