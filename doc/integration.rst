@@ -8,17 +8,16 @@ one macro. This guide tells you how to place it, feed it, clock it, reset it,
 test it and connect its ports. The ports and registers themselves are
 specified in the interface specification.
 
-This guide describes release 1.2, built by run r27 with one ``make signoff``
-from a clean clone of commit 6ff4677. Release 1.2 is release 1.1 with ECO 1
-made on its routed top: two registers of clip counts and the revision 0x02
-in ``ID`` (Register map). The ECO added 382 cells in free sites and
-rerouted 827 nets. It moved, removed or resized no cell of 1.1 and changed
-no pin, so the outline, pins, supplies, reserved tracks and partitions
-below are those of release 1.1 (run r24). The partition is unchanged, and
-its LEF, netlist, Liberty and SDC views are those of 1.1 byte for byte.
-Every measured figure names the run that made it. The partition's
-sign-off passes. The changed top's ends in SIGNOFF OPEN on its mutant score
-alone (25 of 30 caught against 26); every check of the layout passes.
+This guide describes release 1.3, built by run r30 with one ``make signoff``
+from a clean clone of commit 1a3e937. Release 1.3 has the function of
+release 1.2 with four repairs, and both levels are laid out anew from the
+repaired RTL. The block's ports, the register map and ``ID`` (0xDAB50002,
+revision 0x02) are those of release 1.2, so a driver written for 1.2 needs
+no change (Register map). The outline, pins and partition positions are
+also unchanged, but the supply drop, the clock insertion and every view
+differ, so take all of them from the hand-off of run r30. Every measured
+figure names the run that made it. The release notes, section Release 1.3,
+describe the repairs and give the sign-off verdicts of both levels.
 
 Outline and origin
 ------------------
@@ -26,21 +25,22 @@ Outline and origin
 ============================ ================================ ======
 Item                         Value                            Run
 ============================ ================================ ======
-Die                          2,652.48 x 2,653.56 um           r24
-Origin                       (0, 0) at the south-west corner  r24
-Band (horizontal arm)        y = 1,141.56 to 1,512.00 um      r24
-Vertical arm                 x = 1,266.24 to 1,386.24 um      r24
+Die                          2,652.48 x 2,653.56 um           r30
+Origin                       (0, 0) at the south-west corner  r30
+Band (horizontal arm)        y = 1,141.56 to 1,512.00 um      r30
+Vertical arm                 x = 1,266.24 to 1,386.24 um      r30
 ============================ ================================ ======
 
 The LEF view has its origin at the same corner and declares no symmetry.
 Place the block in R0, so that the sample pins face west, the soft-bit pins
 face east toward the channel decoder and the AXI, clock and scan pins face
 south. Every coordinate in this guide is taken from the block's origin in R0.
-The outline is frozen with the RTL (floorplan plan, section Measured outline).
-Every shape of the GDS and the LEF view of both levels lies within its
-outline, so you can abut the block with its neighbours. The abstract check
+The outline is a locked goal of both levels' sign-off (floorplan plan,
+section Measured outline). Every shape of the GDS and the LEF view of both
+levels lies within its outline, so you can abut the block with its
+neighbours. The abstract check
 (``make check-abstract``, part of ``make handoff``) fails on any shape or
-label outside the die, and it passed on the views of run r24.
+label outside the die, and it passed on the views of run r30.
 
 Partitions
 ----------
@@ -53,10 +53,10 @@ supply straps lie.
 =============== ====== =========== ==================== ======
 Instance        Corner Orientation Origin (um)          Run
 =============== ====== =========== ==================== ======
-``u_branch0``   NW     R0          (0, 1,512.00)        r24
-``u_branch1``   NE     MY          (1,386.24, 1,512.00) r24
-``u_branch2``   SW     MX          (0, 0)               r24
-``u_branch3``   SE     R180        (1,386.24, 0)        r24
+``u_branch0``   NW     R0          (0, 1,512.00)        r30
+``u_branch1``   NE     MY          (1,386.24, 1,512.00) r30
+``u_branch2``   SW     MX          (0, 0)               r30
+``u_branch3``   SE     R180        (1,386.24, 0)        r30
 =============== ====== =========== ==================== ======
 
 Each partition is 1,266.24 x 1,141.56 um. The origins are those of the
@@ -71,10 +71,10 @@ rest of each edge. The north edge has no pins.
 ===== ========================================== ===== ========== ========================= ======
 Edge  Pins                                       Count Layer      Span (um)                 Run
 ===== ========================================== ===== ========== ========================= ======
-West  ``smp0_*`` (northmost) to ``smp3_*``       100   Metal3     y = 1,408.68 to 1,491.84  r24
-East  ``sb_data``, ``sb_valid``, ``sb_ready``,   19    Metal3     y = 1,186.08 to 1,201.20  r24
+West  ``smp0_*`` (northmost) to ``smp3_*``       100   Metal3     y = 1,408.68 to 1,491.84  r30
+East  ``sb_data``, ``sb_valid``, ``sb_ready``,   19    Metal3     y = 1,186.08 to 1,201.20  r30
       ``sym_strobe``
-South AXI4-Lite, clocks, resets, ``scan_*``      121   Metal2 and x = 1,296.48 to 1,354.08  r24
+South AXI4-Lite, clocks, resets, ``scan_*``      121   Metal2 and x = 1,296.48 to 1,354.08  r30
                                                        Metal4
 ===== ========================================== ===== ========== ========================= ======
 
@@ -95,27 +95,27 @@ these straps. TopMetal2 is yours, and the block draws nothing on it.
 ================================== =========================================== ======
 Item                               Value                                       Run
 ================================== =========================================== ======
-VDD straps (TopMetal1, vertical)   x = 49.44 + 72.96 k um                      r24
-VSS straps (TopMetal1, vertical)   x = 12.96 + 72.96 k um                      r24
-TopMetal2 assumed at sign-off      horizontal, 145.92 um apart for each net,   r24
+VDD straps (TopMetal1, vertical)   x = 49.44 + 72.96 k um                      r30
+VSS straps (TopMetal1, vertical)   x = 12.96 + 72.96 k um                      r30
+TopMetal2 assumed at sign-off      horizontal, 145.92 um apart for each net,   r30
                                    VDD at y = 72.96 + 145.92 k um, VSS at
                                    y = 145.92 + 145.92 k um
-Feed points at sign-off            652 (VDD), 666 (VSS), at every crossing     r24
-Static IR drop, top                0.048% (VDD), 0.074% (VSS), limit 1.0%      r27
-Static IR drop, partition          0.097% (VDD), 0.027% (VSS), limit 1.0%,     r24
+Feed points at sign-off            652 (VDD), 666 (VSS), at every crossing     r30
+Static IR drop, top                0.047% (VDD), 0.082% (VSS), limit 1.0%      r30
+Static IR drop, partition          0.0315% (VDD), 0.024% (VSS), limit 1.0%,    r30
                                    fed at its TopMetal1 pins
-Static IR drop, partition as the   at most 0.099% (VDD) and 0.028% (VSS),      r24
-top feeds it                       ``u_branch0`` the worst
+Static IR drop, partition as the   at most 0.033% (VDD) and 0.025% (VSS),      r30
+top feeds it                       ``u_branch1`` the worst
 ================================== =========================================== ======
 
 The partition's own figure takes ideal supplies at its TopMetal1 pins. The
 figure of each partition as the top feeds it adds the top's drop at that
-partition's supply terminal to the partition's worst drop. In run r24 that
-drop was 0.006 to 0.021 mV on VDD and 0.014 to 0.021 mV on VSS. The top's
+partition's supply terminal to the partition's worst drop. In run r30 that
+drop is 0.006 to 0.022 mV on VDD and 0.014 to 0.021 mV on VSS. The top's
 analysis joins all pin shapes of a partition at that one terminal, so the
 sum does not show how the top's drop varies from strap to strap. With the
-top's worst drop anywhere on each net in its place, the sum of run r24 is
-still at most 0.145% (VDD) and 0.097% (VSS).
+top's worst drop anywhere on each net in its place, the sum of run r30 is
+still at most 0.079% (VDD) and 0.106% (VSS).
 No single analysis of both grids together was run.
 
 The block's limit of 2% static drop, shared as 1.0% in the partition and
@@ -127,7 +127,7 @@ the pitch and first offsets set in the Makefile.
 
 The LEF view shows every TopMetal1 strap of the block as a shape of its
 supply pin, the partitions' straps included: 40 VDD and 37 VSS shapes on
-TopMetal1 (run r24). Connect at every crossing, because the sign-off figures
+TopMetal1 (run r30). Connect at every crossing, because the sign-off figures
 above assume all of them, and route none of your wires on TopMetal1 over the
 block. Every supply pin shape lies on a strap of the routed grid, and the
 straps end at the die edge.
@@ -141,12 +141,12 @@ Metal5 runs horizontally with a pitch of 0.42 um.
 =============================== ========================================= ======
 Item                            Value                                     Run
 =============================== ========================================= ======
-Reserved tracks                 y = 0.21 + 1.68 k um, k = 0 to 1,579      r24
-Free across the whole width     band, y = 1,141.56 to 1,512.00 um,        r24
+Reserved tracks                 y = 0.21 + 1.68 k um, k = 0 to 1,579      r30
+Free across the whole width     band, y = 1,141.56 to 1,512.00 um,        r30
                                 220 tracks
-Free at the partitions' heights arm only, x = 1,266.24 to 1,386.24 um     r24
-Clearance of the block's shapes 0.31 um from a reserved track's centre,   r24
-                                no shape closer (yield check, 36,498
+Free at the partitions' heights arm only, x = 1,266.24 to 1,386.24 um     r30
+Clearance of the block's shapes 0.31 um from a reserved track's centre,   r30
+                                no shape closer (yield check, 41,286
                                 Metal5 shapes)
 =============================== ========================================= ======
 
@@ -156,7 +156,7 @@ and Metal5 over the partitions and over the block's own Metal5 shapes as
 drawn, so every reserved track is open outside the partitions. Your router
 keeps its own spacing to those shapes. The abstract check
 (``make check-abstract``) shows all 1,580 reserved tracks free of
-obstructions for a minimum-width wire and its spacing (run r24).
+obstructions for a minimum-width wire and its spacing (run r30).
 
 Clocks
 ------
@@ -189,18 +189,21 @@ its neighbours by delaying the block's clock pins:
 
    added delay = neighbours' insertion - block's insertion   (same corner)
 
-Take the block's insertion as the mean in the table below, because the port
-budgets count from that arrival, and take the neighbours' figure without
-derate too. Work out the added delay at the slow, typical and fast corners.
-Your delay cannot hit all three exactly, and what it misses at a corner is
-skew between the block and its neighbours, which your timing must cover.
+Take the block's insertion as the mean in the table below and the
+neighbours' figure without derate. The port budgets count from a register
+that arrives later than this mean (Port budgets). Work out the added delay
+at the slow, typical and fast corners. Your delay cannot hit all three
+exactly, and what it misses at a corner is skew between the block and its
+neighbours, which your timing must cover.
 Apply the same delay to ``clk_core`` and ``clk_axi``, set from ``clk_core``,
-which clocks 19,154 of the block's 19,326 sinks (run r27). The block's own
-trees already bring ``clk_axi`` to ``clk_core`` (run r08). For example, where the
-neighbours' insertion is T at the slow corner, you add T - 2.333 ns ahead of
-both pins at that corner (run r27). ECO 1 moved the mean by 20 ps at the
-slow corner from release 1.1's 2.313 ns (run r24), so a tree matched to 1.1
-needs that much less added delay.
+which clocks 19,346 of the block's 19,518 sinks (run r30). The block's own
+trees bring ``clk_axi`` to the arrival of the top's own ``clk_core``
+registers, which lie later than the partitions' (run r30). For example,
+where the neighbours' insertion is T at the slow corner, you add
+T - 2.754 ns ahead of both pins at that corner (run r30). Release 1.2's mean
+is 2.333 ns at the slow corner (run r27), so a tree matched to release 1.2
+needs 0.421 ns less added delay there, 0.229 ns less at the typical and
+0.120 ns less at the fast corner.
 
 The table gives the insertion from each clock pin to every flop and SRAM
 clock pin, partitions included, timed flat with sign-off's extracted
@@ -211,59 +214,58 @@ partition's own figures are those of its clock pin ``clk``.
 ============== ============ ======= ====== ======== ========= ======== ======
 Level          Clock        Corner  Sinks  Min (ns) Mean (ns) Max (ns) Run
 ============== ============ ======= ====== ======== ========= ======== ======
-``dab_sync``   ``clk_core`` slow    19,154 2.210    2.333     2.719    r27
-``dab_sync``   ``clk_core`` typical 19,154 1.418    1.499     1.704    r27
-``dab_sync``   ``clk_core`` fast    19,154 0.963    1.023     1.131    r27
-``dab_sync``   ``clk_axi``  slow    172    2.515    2.529     2.548    r27
-``dab_sync``   ``clk_axi``  typical 172    1.572    1.582     1.593    r27
-``dab_sync``   ``clk_axi``  fast    172    1.070    1.078     1.084    r27
-``dab_branch`` ``clk``      slow    4,026  1.468    1.554     1.656    r27
-``dab_branch`` ``clk``      typical 4,026  0.937    1.000     1.073    r27
-``dab_branch`` ``clk``      fast    4,026  0.633    0.683     0.744    r27
+``dab_sync``   ``clk_core`` slow    19,346 2.562    2.754     3.168    r30
+``dab_sync``   ``clk_core`` typical 19,346 1.590    1.728     1.991    r30
+``dab_sync``   ``clk_core`` fast    19,346 1.034    1.143     1.332    r30
+``dab_sync``   ``clk_axi``  slow    172    3.139    3.147     3.157    r30
+``dab_sync``   ``clk_axi``  typical 172    1.954    1.963     1.972    r30
+``dab_sync``   ``clk_axi``  fast    172    1.324    1.334     1.342    r30
+``dab_branch`` ``clk``      slow    4,061  1.843    1.975     2.171    r30
+``dab_branch`` ``clk``      typical 4,061  1.139    1.238     1.417    r30
+``dab_branch`` ``clk``      fast    4,061  0.735    0.816     0.970    r30
 ============== ============ ======= ====== ======== ========= ======== ======
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C, SRAMs at -55 C). The 5.1 ns limit is held at the slow corner
 by two checks. The flat timing check (``make check-flat-timing``), with a
-late derate of 5% and an ``sg13g2_buf_2`` at each clock pin, gives 2.474 to
-3.009 ns for ``clk_core`` and 2.673 to 2.708 ns for ``clk_axi`` (run r27).
-The latest ``clk_core`` sinks are ECO 1's count flops. The insertion check
-(``make check-insertion-dab_sync``) reads the clock tree database of 1.1
+late derate of 5% and an ``sg13g2_buf_2`` at each clock pin, gives 2.798 to
+3.434 ns for ``clk_core`` and 3.336 to 3.354 ns for ``clk_axi`` (run r30).
+The partitions' registers take 2.798 to 3.144 ns of that ``clk_core`` range
+and the top's own 3.250 to 3.434 ns, the latest being flops of the
+demodulator. The insertion check
+(``make check-insertion-dab_sync``) reads the top's clock tree database
 with placement parasitics and adds the partition's own worst arrival at
-each partition clock pin. For the top's own sinks it gave 2.446 to 2.576 ns
-on ``clk_core`` and 2.569 to 2.593 ns on ``clk_axi`` (run r24). It does not
-see the ECO's leaves, which the flat check times.
+each partition clock pin. For the top's own sinks it gives 3.071 to
+3.151 ns on ``clk_core`` and 3.227 to 3.244 ns on ``clk_axi`` (run r30).
 
 The Liberty views carry the latency as each clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The hand-off read-back
 check (``make handoff``) loads each view in a fresh session and compares
-these with the table above. Every one agrees within 0.08%, against a
+these with the table above. Every one agrees within 0.02%, against a
 tolerance of 1%:
 
 ============ ======= ============= ============= ============= ============= ======
 Clock        Corner  View min (ns) Table min     View max (ns) Table max     Run
                                    (ns)                        (ns)
 ============ ======= ============= ============= ============= ============= ======
-``clk_core`` slow    2.2106        2.2097        2.7188        2.7188        r27
-``clk_core`` typical 1.4187        1.4179        1.7044        1.7044        r27
-``clk_core`` fast    0.9637        0.9629        1.1309        1.1309        r27
-``clk_axi``  slow    2.5151        2.5151        2.5478        2.5478        r27
-``clk_axi``  typical 1.5722        1.5722        1.5931        1.5931        r27
-``clk_axi``  fast    1.0701        1.0701        1.0843        1.0843        r27
+``clk_core`` slow    2.5623        2.5620        3.1685        3.1684        r30
+``clk_core`` typical 1.5906        1.5904        1.9907        1.9907        r30
+``clk_core`` fast    1.0340        1.0339        1.3318        1.3318        r30
+``clk_axi``  slow    3.1394        3.1394        3.1570        3.1570        r30
+``clk_axi``  typical 1.9539        1.9539        1.9719        1.9719        r30
+``clk_axi``  fast    1.3240        1.3240        1.3422        1.3422        r30
 ============ ======= ============= ============= ============= ============= ======
 
 You can therefore set your added delay from the views or from the mean
-above. The views give a minimum and a maximum, not the mean that the port
-budgets count from.
+above. The views give a minimum and a maximum, not the mean.
 
 Port budgets
 ------------
 
-Each port budget counts from the mean arrival of the port's clock at the
-block's registers, taken midway between early and late (the mean without
-derate above). It does not count from the clock pin. When your tree matches
-the block to its neighbours, that arrival is the neighbours' clock edge, so
-the budgets hold against your registers directly.
+Each port budget counts from the arrival of the port's clock at a
+reference register of the top, the one nearest the mean arrival over the
+top's own registers, taken midway between early and late. It does not count
+from the clock pin.
 
 ================================ ======== ====== ========= ==========
 Ports                            Clock    Mode   Input max Output max
@@ -285,8 +287,28 @@ register within the same cycle. The reset pins have no budget against your
 logic. Inside the block the path from each reset pin to its synchronizer's
 first stage is held to 4.0 ns.
 
-Sign-off met every budget in both modes at the slow and fast corners (run
-r27).
+Sign-off of the top meets every budget in both modes at every corner (run
+r30).
+
+Sign-off and the hand-off SDC take each budget's reference register from
+the top's own registers, and these arrive later than the mean in the table
+of Clock matching, which counts the partitions' registers too. In the flat
+timing check, with its late derate, the reference register of ``clk_core``
+arrives 0.32 ns after the mean over every register at the slow corner,
+0.21 ns after it at the typical and 0.15 ns after it at the fast corner, and
+that of ``scan_clk`` within 0.01 ns of these (run r30). Where your tree
+matches that mean to your neighbours, each budget therefore counts from an
+edge that much later than your registers' edge. Your paths into the block
+then have that much more setup margin and that much less hold margin than
+the budgets suggest, and your paths out of the block the reverse.
+
+The flat timing check (``make check-flat-timing``) counts the budgets from
+the mean over every register and fails hold in shift mode at every corner
+(run r30). At the fast corner 31 inputs of the AXI slave miss hold, by up to
+0.056 ns at ``s_axi_wdata[12]``, and 6 and 5 of them miss it at the typical
+and slow corners, by up to 0.015 ns and 0.031 ns. The functional mode
+passes at every corner. Sign-off's worst hold slack in shift mode, taken
+from the top's own registers, is +0.075 ns (fast corner, run r30).
 
 The hand-off holds one SDC file for each mode of each level, in plain SDC
 that any timer can read. The timer writes it from the project's constraints
@@ -298,7 +320,7 @@ kit's Liberty files. Read it with the level's netlist and the SPEF and
 Liberty views of the corner you time. Sign-off picks the register nearest
 the mean at each corner alone, so a port path in your timer can differ from
 sign-off's by the gap between the two registers' arrivals. On the layout of
-runs r24 and r27 that gap moved no worst slack by more than 1.8 ps.
+run r30 that gap moves no worst slack by more than 1.9 ps.
 
 The hand-off read-back (``make handoff``) times each level in each mode and
 corner in two fresh sessions on the hand-off netlist and SPEF, first with
@@ -349,9 +371,9 @@ holds chains 0 and 1) to ``scan_out[c]``.
 ============================== ========================================== ======
 Item                           Value                                      Run
 ============================== ========================================== ======
-Chains                         8, ``scan_in[7:0]`` to ``scan_out[7:0]``   r24
-Length                         2,405 to 2,468 flops                       r27
-``scan_clk`` insertion, slow   2.439 to 2.974 ns                          r27
+Chains                         8, ``scan_in[7:0]`` to ``scan_out[7:0]``   r30
+Length                         2,436 to 2,438 flops                       r30
+``scan_clk`` insertion, slow   2.831 to 3.593 ns                          r30
 ============================== ========================================== ======
 
 To shift, hold ``scan_mode`` and ``scan_en`` at 1 and both functional clocks
@@ -375,12 +397,10 @@ Register map
 ------------
 
 The register map is specified in the interface specification, section
-Register map, for both builds. In release 1.1 the slave decodes byte
-addresses 0x00 to 0x38, and ``ID`` at 0x00 reads 0xDAB50001. Any other
-address is answered with SLVERR.
-
-Release 1.2 (revision 0x02) adds two read-only registers of clip counts and
-answers SLVERR from 0x44:
+Register map. The slave decodes byte addresses 0x00 to 0x40 and answers
+SLVERR from 0x44. The map is that of revision 0x02, as in release 1.2.
+A driver written for release 1.1 must handle the two clip-count registers
+and the revision in ``ID``:
 
 ========== ======= ============================================ ==========
 Register   Address Content                                      Reset
@@ -403,16 +423,14 @@ whole ``ID`` with 0xDAB50001 rejects revision 0x02: compare bits 31:8 with
 Hand-off views
 --------------
 
-``make signoff`` gathers the views of release 1.2 from the routed databases
-and the sign-off runs into ``build/handoff_eco1`` (``make handoff
-TOP_VARIANT=eco1``). ``make handoff`` alone gathers those of release 1.1
-into ``build/handoff``. The partition's views are there too, so that you
-can time the block flat with its netlists and parasitics. The GDS files
-carry no time stamps and the SPEF files no date, so a rebuild gives the
-manifest's checksums.
+``make signoff`` gathers the views of both levels from the routed databases
+and the sign-off runs into ``build/handoff`` (``make handoff``). The
+partition's views are there too, so that you can time the block flat with
+its netlists and parasitics. The GDS files carry no time stamps and the
+SPEF files no date, so a rebuild gives the manifest's checksums.
 
 ======================= ================================================= ===========
-View                    What it is for                                    Run r27
+View                    What it is for                                    Run r30
 ======================= ================================================= ===========
 GDS                     the block with its four partitions, for your      present
                         layout, DRC and LVS
@@ -437,9 +455,9 @@ Manifest                the list of the hand-off's files with their       presen
                         sizes and checksums
 ======================= ================================================= ===========
 
-The release notes list every file of the hand-off of releases 1.0, 1.1
-and 1.2 with its checksum. The manifest of run r27 gives the size and
-checksum of each of its 30 files.
+The manifest of run r30 gives the size and checksum of each of its 30
+files. The release notes list the files of the hand-offs of releases 1.0,
+1.1 and 1.2 with their checksums.
 
 The top's Liberty models the partitions by their own views, so a path inside
 a partition appears only as the partition's arcs. The flat timing check
