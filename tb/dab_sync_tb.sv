@@ -12,6 +12,8 @@ module dab_sync_tb;
   localparam longint SYMBOL_CYCLES = 145464;
   localparam int NULL_END_T = 2688;
   localparam int PRS_LAST_T = 3128 + 2047;
+  localparam int WINDOW_T = 3128;
+  localparam int SYMBOL_SLOTS = 2552;
   localparam int GUARD_CYCLES = 28728;
 
   // memory depths and limits
@@ -1353,6 +1355,57 @@ module dab_sync_tb;
     expect_reg($sformatf("CARRIERS after symbol %0d", symbol), REG_CARRIERS, CARRIERS, 32'h000007FF);
   endtask
 
+  // The overrun of stream symbol n (data symbol n + 1) sets STATUS.overrun 62
+  // edges after the strobe of the first slot of data window n + 2, a delay
+  // measured on the RTL. A W1C write is placed to take effect at that edge,
+  // and a read sampled two edges later must see the flag. The read also fails
+  // when the delay changes, unless it grows by exactly one edge. The flag then
+  // rises after the clear, and the check passes without meeting it.
+  localparam int OVERRUN_FLAG_CYCLES = 62;
+
+  task automatic check_overrun_meets_clear(input int cut_symbol);
+    int detect;
+    int start_slot;
+    int parity;
+    longint target;
+    logic [31:0] status;
+    detect = null_end_slot(reference_branch, int'(config_null[3:0]));
+    if (detect < 0) begin
+      report_error("the bench finds no null end to place the overrun clear");
+      return;
+    end
+
+    // find the edge that sets the flag
+    start_slot = detect + WINDOW_T - NULL_END_T + SYMBOL_SLOTS * (cut_symbol + 2);
+    target = line_edge(start_slot) + longint'(OVERRUN_FLAG_CYCLES);
+    axi_point();
+    parity = int'((cycle + 1) % 2);
+    if (target % 2 != longint'(parity) || cycle > target - 3) begin
+      report_error($sformatf("bench cannot place a W1C write at edge %0d from cycle %0d", target, cycle));
+      return;
+    end
+    $display("cycle %0d: W1C write of STATUS.overrun planned at edge %0d, where window slot %0d sets it", cycle,
+             target, start_slot);
+
+    // clear at that edge and read two edges later
+    wait_point_before(target - 2);
+    fork
+      write_reg(REG_STATUS, 32'h1 << STATUS_OVERRUN);
+      begin
+        wait_point_before(target);
+        read_reg(REG_STATUS, status);
+      end
+    join
+    $display("cycle %0d: STATUS %08h sampled at edge %0d, after the clear at edge %0d", cycle, status, read_sample_edge,
+             write_effect_edge);
+    if (write_effect_edge != target)
+      report_error($sformatf("bench write took effect at edge %0d, planned %0d", write_effect_edge, target));
+    if (read_sample_edge != target + 2)
+      report_error($sformatf("bench read sampled at edge %0d, planned %0d", read_sample_edge, target + 2));
+    check_value("STATUS.overrun after a W1C write at the edge that sets it", status, 32'h1 << STATUS_OVERRUN,
+                32'h1 << STATUS_OVERRUN);
+  endtask
+
   // Random ready, stalls that fit and an overrun, then both resets during the
   // last symbol. The zeros after the cut are checked up to the core reset.
   task automatic test_sink();
@@ -1401,6 +1454,7 @@ module dab_sync_tb;
     wait_beat(overrun_symbol, 0, watchdog_limit);
     read_reg(REG_STATUS, status);
     check_value("STATUS.overrun after the stalls that fit", status, 32'h0, 32'h1 << STATUS_OVERRUN);
+    check_overrun_meets_clear(overrun_symbol);
 
     // wait for the overrun
     while (!overrun_seen) begin
