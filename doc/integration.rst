@@ -8,14 +8,14 @@ one macro. This guide tells you how to place it, feed it, clock it, reset it,
 test it and connect its ports. The ports and registers themselves are
 specified in the interface specification.
 
-This guide describes release 1.3, built by run r30 with one ``make signoff``
-from a clean clone of commit 1a3e937. Release 1.3 has the function of
+This guide describes release 1.3, built by run r31 with one ``make signoff``
+from a clean clone of commit 2839b5d. Release 1.3 has the function of
 release 1.2 with four repairs, and both levels are laid out anew from the
 repaired RTL. The block's ports, the register map and ``ID`` (0xDAB50002,
 revision 0x02) are those of release 1.2, so a driver written for 1.2 needs
 no change (Register map). The outline, pins and partition positions are
 also unchanged, but the supply drop, the clock insertion and every view
-differ, so take all of them from the hand-off of run r30. Every measured
+differ, so take all of them from the hand-off of run r31. Every measured
 figure names the run that made it. The release notes, section Release 1.3,
 describe the repairs and give the sign-off verdicts of both levels.
 
@@ -25,10 +25,10 @@ Outline and origin
 ============================ ================================ ======
 Item                         Value                            Run
 ============================ ================================ ======
-Die                          2,652.48 x 2,653.56 um           r30
-Origin                       (0, 0) at the south-west corner  r30
-Band (horizontal arm)        y = 1,141.56 to 1,512.00 um      r30
-Vertical arm                 x = 1,266.24 to 1,386.24 um      r30
+Die                          2,652.48 x 2,653.56 um           r31
+Origin                       (0, 0) at the south-west corner  r31
+Band (horizontal arm)        y = 1,141.56 to 1,512.00 um      r31
+Vertical arm                 x = 1,266.24 to 1,386.24 um      r31
 ============================ ================================ ======
 
 The LEF view has its origin at the same corner and declares no symmetry.
@@ -40,7 +40,7 @@ section Measured outline). Every shape of the GDS and the LEF view of both
 levels lies within its outline, so you can abut the block with its
 neighbours. The abstract check
 (``make check-abstract``, part of ``make handoff``) fails on any shape or
-label outside the die, and it passed on the views of run r30.
+label outside the die, and it passed on the views of run r31.
 
 Partitions
 ----------
@@ -53,10 +53,10 @@ supply straps lie.
 =============== ====== =========== ==================== ======
 Instance        Corner Orientation Origin (um)          Run
 =============== ====== =========== ==================== ======
-``u_branch0``   NW     R0          (0, 1,512.00)        r30
-``u_branch1``   NE     MY          (1,386.24, 1,512.00) r30
-``u_branch2``   SW     MX          (0, 0)               r30
-``u_branch3``   SE     R180        (1,386.24, 0)        r30
+``u_branch0``   NW     R0          (0, 1,512.00)        r31
+``u_branch1``   NE     MY          (1,386.24, 1,512.00) r31
+``u_branch2``   SW     MX          (0, 0)               r31
+``u_branch3``   SE     R180        (1,386.24, 0)        r31
 =============== ====== =========== ==================== ======
 
 Each partition is 1,266.24 x 1,141.56 um. The origins are those of the
@@ -71,10 +71,10 @@ rest of each edge. The north edge has no pins.
 ===== ========================================== ===== ========== ========================= ======
 Edge  Pins                                       Count Layer      Span (um)                 Run
 ===== ========================================== ===== ========== ========================= ======
-West  ``smp0_*`` (northmost) to ``smp3_*``       100   Metal3     y = 1,408.68 to 1,491.84  r30
-East  ``sb_data``, ``sb_valid``, ``sb_ready``,   19    Metal3     y = 1,186.08 to 1,201.20  r30
+West  ``smp0_*`` (northmost) to ``smp3_*``       100   Metal3     y = 1,408.68 to 1,491.84  r31
+East  ``sb_data``, ``sb_valid``, ``sb_ready``,   19    Metal3     y = 1,186.08 to 1,201.20  r31
       ``sym_strobe``
-South AXI4-Lite, clocks, resets, ``scan_*``      121   Metal2 and x = 1,296.48 to 1,354.08  r30
+South AXI4-Lite, clocks, resets, ``scan_*``      121   Metal2 and x = 1,296.48 to 1,354.08  r31
                                                        Metal4
 ===== ========================================== ===== ========== ========================= ======
 
@@ -95,26 +95,26 @@ these straps. TopMetal2 is yours, and the block draws nothing on it.
 ================================== =========================================== ======
 Item                               Value                                       Run
 ================================== =========================================== ======
-VDD straps (TopMetal1, vertical)   x = 49.44 + 72.96 k um                      r30
-VSS straps (TopMetal1, vertical)   x = 12.96 + 72.96 k um                      r30
-TopMetal2 assumed at sign-off      horizontal, 145.92 um apart for each net,   r30
+VDD straps (TopMetal1, vertical)   x = 49.44 + 72.96 k um                      r31
+VSS straps (TopMetal1, vertical)   x = 12.96 + 72.96 k um                      r31
+TopMetal2 assumed at sign-off      horizontal, 145.92 um apart for each net,   r31
                                    VDD at y = 72.96 + 145.92 k um, VSS at
                                    y = 145.92 + 145.92 k um
-Feed points at sign-off            652 (VDD), 666 (VSS), at every crossing     r30
-Static IR drop, top                0.047% (VDD), 0.082% (VSS), limit 1.0%      r30
-Static IR drop, partition          0.0315% (VDD), 0.024% (VSS), limit 1.0%,    r30
+Feed points at sign-off            652 (VDD), 666 (VSS), at every crossing     r31
+Static IR drop, top                0.047% (VDD), 0.082% (VSS), limit 1.0%      r31
+Static IR drop, partition          0.0315% (VDD), 0.024% (VSS), limit 1.0%,    r31
                                    fed at its TopMetal1 pins
-Static IR drop, partition as the   at most 0.033% (VDD) and 0.025% (VSS),      r30
+Static IR drop, partition as the   at most 0.033% (VDD) and 0.025% (VSS),      r31
 top feeds it                       ``u_branch1`` the worst
 ================================== =========================================== ======
 
 The partition's own figure takes ideal supplies at its TopMetal1 pins. The
 figure of each partition as the top feeds it adds the top's drop at that
-partition's supply terminal to the partition's worst drop. In run r30 that
+partition's supply terminal to the partition's worst drop. In run r31 that
 drop is 0.006 to 0.022 mV on VDD and 0.014 to 0.021 mV on VSS. The top's
 analysis joins all pin shapes of a partition at that one terminal, so the
 sum does not show how the top's drop varies from strap to strap. With the
-top's worst drop anywhere on each net in its place, the sum of run r30 is
+top's worst drop anywhere on each net in its place, the sum of run r31 is
 still at most 0.079% (VDD) and 0.106% (VSS).
 No single analysis of both grids together was run.
 
@@ -127,7 +127,7 @@ the pitch and first offsets set in the Makefile.
 
 The LEF view shows every TopMetal1 strap of the block as a shape of its
 supply pin, the partitions' straps included: 40 VDD and 37 VSS shapes on
-TopMetal1 (run r30). Connect at every crossing, because the sign-off figures
+TopMetal1 (run r31). Connect at every crossing, because the sign-off figures
 above assume all of them, and route none of your wires on TopMetal1 over the
 block. Every supply pin shape lies on a strap of the routed grid, and the
 straps end at the die edge.
@@ -141,11 +141,11 @@ Metal5 runs horizontally with a pitch of 0.42 um.
 =============================== ========================================= ======
 Item                            Value                                     Run
 =============================== ========================================= ======
-Reserved tracks                 y = 0.21 + 1.68 k um, k = 0 to 1,579      r30
-Free across the whole width     band, y = 1,141.56 to 1,512.00 um,        r30
+Reserved tracks                 y = 0.21 + 1.68 k um, k = 0 to 1,579      r31
+Free across the whole width     band, y = 1,141.56 to 1,512.00 um,        r31
                                 220 tracks
-Free at the partitions' heights arm only, x = 1,266.24 to 1,386.24 um     r30
-Clearance of the block's shapes 0.31 um from a reserved track's centre,   r30
+Free at the partitions' heights arm only, x = 1,266.24 to 1,386.24 um     r31
+Clearance of the block's shapes 0.31 um from a reserved track's centre,   r31
                                 no shape closer (yield check, 41,286
                                 Metal5 shapes)
 =============================== ========================================= ======
@@ -156,7 +156,7 @@ and Metal5 over the partitions and over the block's own Metal5 shapes as
 drawn, so every reserved track is open outside the partitions. Your router
 keeps its own spacing to those shapes. The abstract check
 (``make check-abstract``) shows all 1,580 reserved tracks free of
-obstructions for a minimum-width wire and its spacing (run r30).
+obstructions for a minimum-width wire and its spacing (run r31).
 
 Clocks
 ------
@@ -196,11 +196,11 @@ at the slow, typical and fast corners. Your delay cannot hit all three
 exactly, and what it misses at a corner is skew between the block and its
 neighbours, which your timing must cover.
 Apply the same delay to ``clk_core`` and ``clk_axi``, set from ``clk_core``,
-which clocks 19,346 of the block's 19,518 sinks (run r30). The block's own
+which clocks 19,346 of the block's 19,518 sinks (run r31). The block's own
 trees bring ``clk_axi`` to the arrival of the top's own ``clk_core``
-registers, which lie later than the partitions' (run r30). For example,
+registers, which lie later than the partitions' (run r31). For example,
 where the neighbours' insertion is T at the slow corner, you add
-T - 2.754 ns ahead of both pins at that corner (run r30). Release 1.2's mean
+T - 2.754 ns ahead of both pins at that corner (run r31). Release 1.2's mean
 is 2.333 ns at the slow corner (run r27), so a tree matched to release 1.2
 needs 0.421 ns less added delay there, 0.229 ns less at the typical and
 0.120 ns less at the fast corner.
@@ -214,29 +214,29 @@ partition's own figures are those of its clock pin ``clk``.
 ============== ============ ======= ====== ======== ========= ======== ======
 Level          Clock        Corner  Sinks  Min (ns) Mean (ns) Max (ns) Run
 ============== ============ ======= ====== ======== ========= ======== ======
-``dab_sync``   ``clk_core`` slow    19,346 2.562    2.754     3.168    r30
-``dab_sync``   ``clk_core`` typical 19,346 1.590    1.728     1.991    r30
-``dab_sync``   ``clk_core`` fast    19,346 1.034    1.143     1.332    r30
-``dab_sync``   ``clk_axi``  slow    172    3.139    3.147     3.157    r30
-``dab_sync``   ``clk_axi``  typical 172    1.954    1.963     1.972    r30
-``dab_sync``   ``clk_axi``  fast    172    1.324    1.334     1.342    r30
-``dab_branch`` ``clk``      slow    4,061  1.843    1.975     2.171    r30
-``dab_branch`` ``clk``      typical 4,061  1.139    1.238     1.417    r30
-``dab_branch`` ``clk``      fast    4,061  0.735    0.816     0.970    r30
+``dab_sync``   ``clk_core`` slow    19,346 2.562    2.754     3.168    r31
+``dab_sync``   ``clk_core`` typical 19,346 1.590    1.728     1.991    r31
+``dab_sync``   ``clk_core`` fast    19,346 1.034    1.143     1.332    r31
+``dab_sync``   ``clk_axi``  slow    172    3.139    3.147     3.157    r31
+``dab_sync``   ``clk_axi``  typical 172    1.954    1.963     1.972    r31
+``dab_sync``   ``clk_axi``  fast    172    1.324    1.334     1.342    r31
+``dab_branch`` ``clk``      slow    4,061  1.843    1.975     2.171    r31
+``dab_branch`` ``clk``      typical 4,061  1.139    1.238     1.417    r31
+``dab_branch`` ``clk``      fast    4,061  0.735    0.816     0.970    r31
 ============== ============ ======= ====== ======== ========= ======== ======
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C, SRAMs at -55 C). The 5.1 ns limit is held at the slow corner
 by two checks. The flat timing check (``make check-flat-timing``), with a
 late derate of 5% and an ``sg13g2_buf_2`` at each clock pin, gives 2.798 to
-3.434 ns for ``clk_core`` and 3.336 to 3.354 ns for ``clk_axi`` (run r30).
+3.434 ns for ``clk_core`` and 3.336 to 3.354 ns for ``clk_axi`` (run r31).
 The partitions' registers take 2.798 to 3.144 ns of that ``clk_core`` range
 and the top's own 3.250 to 3.434 ns, the latest being flops of the
 demodulator. The insertion check
 (``make check-insertion-dab_sync``) reads the top's clock tree database
 with placement parasitics and adds the partition's own worst arrival at
 each partition clock pin. For the top's own sinks it gives 3.071 to
-3.151 ns on ``clk_core`` and 3.227 to 3.244 ns on ``clk_axi`` (run r30).
+3.151 ns on ``clk_core`` and 3.227 to 3.244 ns on ``clk_axi`` (run r31).
 
 The Liberty views carry the latency as each clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The hand-off read-back
@@ -248,12 +248,12 @@ tolerance of 1%:
 Clock        Corner  View min (ns) Table min     View max (ns) Table max     Run
                                    (ns)                        (ns)
 ============ ======= ============= ============= ============= ============= ======
-``clk_core`` slow    2.5623        2.5620        3.1685        3.1684        r30
-``clk_core`` typical 1.5906        1.5904        1.9907        1.9907        r30
-``clk_core`` fast    1.0340        1.0339        1.3318        1.3318        r30
-``clk_axi``  slow    3.1394        3.1394        3.1570        3.1570        r30
-``clk_axi``  typical 1.9539        1.9539        1.9719        1.9719        r30
-``clk_axi``  fast    1.3240        1.3240        1.3422        1.3422        r30
+``clk_core`` slow    2.5623        2.5620        3.1685        3.1684        r31
+``clk_core`` typical 1.5906        1.5904        1.9907        1.9907        r31
+``clk_core`` fast    1.0340        1.0339        1.3318        1.3318        r31
+``clk_axi``  slow    3.1394        3.1394        3.1570        3.1570        r31
+``clk_axi``  typical 1.9539        1.9539        1.9719        1.9719        r31
+``clk_axi``  fast    1.3240        1.3240        1.3422        1.3422        r31
 ============ ======= ============= ============= ============= ============= ======
 
 You can therefore set your added delay from the views or from the mean
@@ -288,7 +288,7 @@ logic. Inside the block the path from each reset pin to its synchronizer's
 first stage is held to 4.0 ns.
 
 Sign-off of the top meets every budget in both modes at every corner (run
-r30).
+r31).
 
 Sign-off and the hand-off SDC take each budget's reference register from
 the top's own registers, and these arrive later than the mean in the table
@@ -296,7 +296,7 @@ of Clock matching, which counts the partitions' registers too. In the flat
 timing check, with its late derate, the reference register of ``clk_core``
 arrives 0.32 ns after the mean over every register at the slow corner,
 0.21 ns after it at the typical and 0.15 ns after it at the fast corner, and
-that of ``scan_clk`` within 0.01 ns of these (run r30). Where your tree
+that of ``scan_clk`` within 0.01 ns of these (run r31). Where your tree
 matches that mean to your neighbours, each budget therefore counts from an
 edge that much later than your registers' edge. Your paths into the block
 then have that much more setup margin and that much less hold margin than
@@ -304,11 +304,11 @@ the budgets suggest, and your paths out of the block the reverse.
 
 The flat timing check (``make check-flat-timing``) counts the budgets from
 the mean over every register and fails hold in shift mode at every corner
-(run r30). At the fast corner 31 inputs of the AXI slave miss hold, by up to
+(run r31). At the fast corner 31 inputs of the AXI slave miss hold, by up to
 0.056 ns at ``s_axi_wdata[12]``, and 6 and 5 of them miss it at the typical
 and slow corners, by up to 0.015 ns and 0.031 ns. The functional mode
 passes at every corner. Sign-off's worst hold slack in shift mode, taken
-from the top's own registers, is +0.075 ns (fast corner, run r30).
+from the top's own registers, is +0.075 ns (fast corner, run r31).
 
 The hand-off holds one SDC file for each mode of each level, in plain SDC
 that any timer can read. The timer writes it from the project's constraints
@@ -320,7 +320,7 @@ kit's Liberty files. Read it with the level's netlist and the SPEF and
 Liberty views of the corner you time. Sign-off picks the register nearest
 the mean at each corner alone, so a port path in your timer can differ from
 sign-off's by the gap between the two registers' arrivals. On the layout of
-run r30 that gap moves no worst slack by more than 1.9 ps.
+run r31 that gap moves no worst slack by more than 1.9 ps.
 
 The hand-off read-back (``make handoff``) times each level in each mode and
 corner in two fresh sessions on the hand-off netlist and SPEF, first with
@@ -371,9 +371,9 @@ holds chains 0 and 1) to ``scan_out[c]``.
 ============================== ========================================== ======
 Item                           Value                                      Run
 ============================== ========================================== ======
-Chains                         8, ``scan_in[7:0]`` to ``scan_out[7:0]``   r30
-Length                         2,436 to 2,438 flops                       r30
-``scan_clk`` insertion, slow   2.831 to 3.593 ns                          r30
+Chains                         8, ``scan_in[7:0]`` to ``scan_out[7:0]``   r31
+Length                         2,436 to 2,438 flops                       r31
+``scan_clk`` insertion, slow   2.831 to 3.593 ns                          r31
 ============================== ========================================== ======
 
 To shift, hold ``scan_mode`` and ``scan_en`` at 1 and both functional clocks
@@ -430,7 +430,7 @@ its netlists and parasitics. The GDS files carry no time stamps and the
 SPEF files no date, so a rebuild gives the manifest's checksums.
 
 ======================= ================================================= ===========
-View                    What it is for                                    Run r30
+View                    What it is for                                    Run r31
 ======================= ================================================= ===========
 GDS                     the block with its four partitions, for your      present
                         layout, DRC and LVS
@@ -455,7 +455,7 @@ Manifest                the list of the hand-off's files with their       presen
                         sizes and checksums
 ======================= ================================================= ===========
 
-The manifest of run r30 gives the size and checksum of each of its 30
+The manifest of run r31 gives the size and checksum of each of its 30
 files. The release notes list the files of the hand-offs of releases 1.0,
 1.1 and 1.2 with their checksums.
 

@@ -1,6 +1,107 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``dab_sync`` is release 1.2's function with four functional
+repairs, in the RTL, specification and model, and both levels laid out
+anew from that RTL. ECO 1 is part of the RTL now, so the patches of
+``eco/`` and the ECO's make rules stay in the tree outside the build and
+CI. They run in a checkout of commit 9c26f05.
+
+What 1.3 changes
+~~~~~~~~~~~~~~~~
+
+- Each PRS or data window keeps the ``branch_mask`` and ``soft_shift`` of
+  its start until its readout ends. The last symbol of a frame, whose
+  transform and readout follow the next frame start, is combined over its
+  own frame's branches and demodulated with its own frame's shift. In 1.2 a
+  commit loaded at that frame start reached symbol 75: a new ``soft_shift``
+  changed its soft values, a new ``branch_mask`` changed its sum, and a
+  newly enabled branch stalled the readout and set the branches one symbol
+  apart for good.
+- A return to SEARCH drops the window in progress. The shared peak takes
+  only results of a PRS window that ended while the block ran, and
+  PEAK_PWR0 to PEAK_PWR3 take only those results. A taken PRS or data
+  window start ends any older work of a branch (transform, wait, readout or
+  phase-reference processing), so the new window is stored whole. In 1.2 a
+  PRS window cut at the third miss gave PEAK, PEAK_PWR and PRS_CYCLES from
+  noise, and the next acquisition's phase reference lost its first slots.
+- Each branch reports its first-path tap on the new partition output
+  ``cir_peak_first``: the first of the 512 taps up to its peak that holds an
+  eighth of the peak power. The window move follows the reference branch's
+  first path, and the expected null end moves with the windows. In 1.2 a
+  static echo stronger than the first path and more than 64 samples later
+  made every frame a miss.
+- A load that clears ``run`` at a frame start ends the output there. The
+  last symbol of the old frame is read out and not sent.
+- A phase-reference run takes 512 cycles more for the first-path scan:
+  26,986 cycles against the limit of 28,728.
+- The register map, ``ID`` (0xDAB50002) and the block's ports are those of
+  1.2. The partition has 11 more signal pins.
+- The long regression has six new cases, one or more for each repair, each
+  failing on 1.2's RTL (run r29). The sign-off benches have the new short
+  case ``first_path``, the partition's also ``gi_acq``, and the sink run
+  checks an overrun that meets its own clear.
+
+Verdicts
+~~~~~~~~
+
+Release 1.3 was built by run r31: one ``make signoff`` from a clean clone of
+commit 2839b5d with an empty build folder, 74 min 48 s. Its hand-off equals
+that of runs r29 and r30 byte for byte, and its sign-off figures equal
+theirs. Run record r31 has
+the report lines.
+
+.. code-block:: text
+
+   SIGNOFF PASS dab_branch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS dab_sync: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Run r30, the same target at commit 1a3e937, before the sink run checked an
+overrun that meets its own clear, ended with the top open on its mutant
+score, 25 of 30 against 26 (run record r30).
+
+Every project check passes on the layout except flat timing in ``shift``,
+which misses hold by up to 0.056 ns on AXI input paths against its own
+reference register (README, Closed and open). The clone had no locked limits
+beside it, so the lock check was not applicable; ``signoff run --only lock``
+passes for both configurations in this repository.
+
+=============================== ======================= =======================
+Figure (run r31)                ``dab_branch``          ``dab_sync``
+=============================== ======================= =======================
+Setup slack, slow corner        +0.611 ns (1.2: +0.754) +0.070 ns (1.2: +0.490)
+Hold slack, fast corner         +0.041 ns (1.2: +0.103) +0.075 ns (1.2: +0.055)
+Static IR drop (VDD, VSS)       0.032%, 0.024%          0.047%, 0.082%
+Power (workload, typical)       7.89 mW                 52.62 mW with the
+                                                        partitions
+Synthesized cells               33,565 (1.2: 33,332)    26,727 (1.2: 26,118)
+Wire length                     1.998 m                 2.213 m
+Phase reference                 26,986 cycles           26,986 cycles
+=============================== ======================= =======================
+
+Views
+~~~~~
+
+Every view of both levels, as listed in the hand-off manifest of run r31.
+
+.. include:: views_1_3.rst
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Flat timing in ``shift`` fails on AXI input hold against its own
+  reference register (README, Closed and open).
+- The top's setup slack at the slow corner is +0.070 ns.
+- A first path weaker than an eighth of the reference branch's peak power
+  is not taken, and the windows then follow the strongest path.
+- The repairs at a frame start, the third miss and the two-path channel are
+  checked by the long cases of ``make regress``, outside sign-off, because
+  no sign-off run reaches a second frame start.
+- The README lists the rest.
+
 Release 1.2
 -----------
 

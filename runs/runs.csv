@@ -108,3 +108,7 @@ r29,dab_sync,3_place,0.000,0.000,0.087,not routed,not routed,453014,0.445,r29_re
 r29,dab_sync,4_cts,0.000,0.000,0.149,not routed,not routed,461547,0.454,r29_repairs.rst
 r29,dab_sync,5_1_grt,0.000,0.000,0.089,0,not routed,467150,0.459,r29_repairs.rst
 r29,dab_sync,6_final,0.000,0.000,0.112,0,0,467150,0.459,r29_repairs.rst
+r30,dab_branch,6_final,0.000,0.000,0.041,202,0,599561,0.648,r30_release.rst
+r30,dab_sync,6_final,0.000,0.000,0.112,0,0,467150,0.459,r30_release.rst
+r31,dab_branch,6_final,0.000,0.000,0.041,202,0,599561,0.648,r31_release.rst
+r31,dab_sync,6_final,0.000,0.000,0.112,0,0,467150,0.459,r31_release.rst
