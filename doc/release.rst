@@ -51,8 +51,7 @@ Verdicts
 Release 1.3 was built by run r31: one ``make signoff`` from a clean clone of
 commit 2839b5d with an empty build folder, 74 min 48 s. Its hand-off equals
 that of runs r29 and r30 byte for byte, and its sign-off figures equal
-theirs. Run record r31 has
-the report lines.
+theirs. Run record r31 has the report lines.
 
 .. code-block:: text
 
@@ -63,11 +62,18 @@ Run r30, the same target at commit 1a3e937, before the sink run checked an
 overrun that meets its own clear, ended with the top open on its mutant
 score, 25 of 30 against 26 (run record r30).
 
+Each level's ``signoff run --release`` on run r31's build, in this
+repository with the locked limits beside it (run r32, run record r32):
+
+.. code-block:: text
+
+   SIGNOFF PASS dab_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dab_sync: 31 passed; not applicable: frozen, rebuilt, faults
+
 Every project check passes on the layout except flat timing in ``shift``,
 which misses hold by up to 0.056 ns on AXI input paths against its own
 reference register (README, Closed and open). The clone had no locked limits
-beside it, so the lock check was not applicable; ``signoff run --only lock``
-passes for both configurations in this repository.
+beside it, so run r31's lock check was not applicable; run r32's passes.
 
 =============================== ======================= =======================
 Figure (run r31)                ``dab_branch``          ``dab_sync``
