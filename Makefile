@@ -35,7 +35,7 @@ ENGINE_FILES = tb/fft_engine_tb.sv rtl/branch/fft_engine.sv rtl/branch/fft_butte
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: test test-docs test-model test-engine test-bench
-test: test-docs test-model test-engine test-bench
+test: test-docs test-model test-engine test-branch-reset test-bench
 
 test-docs:
 	for page in README.rst doc/*.rst runs/*.rst tools/*.rst model/README.rst tests/cases/README.rst; do python3 -m docutils --halt=warning $$page /dev/null || exit 1; done
@@ -51,6 +51,37 @@ test-engine: $(ENGINE_FILES)
 	  || (tail -20 $(ENGINE_BENCH)/build.log; exit 1)
 	$(ENGINE_BENCH)/Vfft_engine_tb | tee $(ENGINE_BENCH)/run.log
 	grep -qx "BENCH PASS" $(ENGINE_BENCH)/run.log && ! grep -q "BENCH FAIL" $(ENGINE_BENCH)/run.log
+
+# The partition's reset testbench at its ports, in four states, at both
+# engine sizes, and on a copy of the RTL whose guard result flag lost its
+# reset, which the bench must fail
+BRANCH_RESET = $(BUILD)/branch_reset
+BRANCH_RESET_SIZES = 1 2
+
+define branch_reset_run
+mkdir -p $(2) && \
+	  printf '%s\n' -GBFLY_COUNT=$(3) $(abspath tb/branch_reset_tb.sv) $(addprefix $(abspath $(1))/,$(RTL_dab_branch)) \
+	    $(SIM_MODELS) > $(2)/files.f && \
+	  echo "Reset testbench of dab_branch at BFLY_COUNT=$(3) from $(1)" && \
+	  ( $(call four_state_sim,$(2)/files.f,branch_reset_tb,$(2)/run.log) || true ) && \
+	  tail -12 $(2)/run.log
+endef
+
+.PHONY: test-branch-reset test-branch-reset-fault $(addprefix test-branch-reset-,$(BRANCH_RESET_SIZES))
+test-branch-reset: $(addprefix test-branch-reset-,$(BRANCH_RESET_SIZES)) test-branch-reset-fault
+
+$(addprefix test-branch-reset-,$(BRANCH_RESET_SIZES)): test-branch-reset-%:
+	$(call branch_reset_run,.,$(BRANCH_RESET)/bfly$*,$*)
+	tail -1 $(BRANCH_RESET)/bfly$*/run.log | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $(BRANCH_RESET)/bfly$*/run.log
+
+test-branch-reset-fault:
+	rm -rf $(BRANCH_RESET)/fault && mkdir -p $(BRANCH_RESET)/fault
+	cp -r rtl $(BRANCH_RESET)/fault/rtl
+	patch -d $(BRANCH_RESET)/fault -p1 < tests/faults/guard_done_reset.patch
+	$(call branch_reset_run,$(BRANCH_RESET)/fault,$(BRANCH_RESET)/fault/bfly2,2)
+	grep -qx "BENCH FAIL" $(BRANCH_RESET)/fault/bfly2/run.log
+	grep -q "trial 5 cycle 1: cir_gi_done is 1, expected 0" $(BRANCH_RESET)/fault/bfly2/run.log
+	@echo "The reset testbench failed on the guard result flag without reset, as it must"
 
 test-bench: test-bench-dab_branch test-bench-dab_sync
 
