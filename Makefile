@@ -69,6 +69,7 @@ endef
 
 .PHONY: test-branch-reset test-branch-reset-fault $(addprefix test-branch-reset-,$(BRANCH_RESET_SIZES))
 test-branch-reset: $(addprefix test-branch-reset-,$(BRANCH_RESET_SIZES)) test-branch-reset-fault
+check-faults: test-branch-reset-fault
 
 $(addprefix test-branch-reset-,$(BRANCH_RESET_SIZES)): test-branch-reset-%:
 	$(call branch_reset_run,.,$(BRANCH_RESET)/bfly$*,$*)
