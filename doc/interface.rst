@@ -301,3 +301,8 @@ Port                Dir   Width  Function
 
 The pulses last one cycle. The top reads the impulse history only between a
 ``cir_done`` and the next PRS window start.
+
+While ``rst_n`` is low, every output of the partition is 0. A reset ends any
+window in progress, and a window that a reset cuts short gives no result:
+after the release, ``cir_gi_done`` pulses only for a guard window that
+started after it.

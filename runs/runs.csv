@@ -114,3 +114,4 @@ r31,dab_branch,6_final,0.000,0.000,0.041,202,0,599561,0.648,r31_release.rst
 r31,dab_sync,6_final,0.000,0.000,0.112,0,0,467150,0.459,r31_release.rst
 r32,dab_branch,6_final,,,,,0,,,r32_release_bars.rst
 r32,dab_sync,6_final,,,,,0,,,r32_release_bars.rst
+r33,dab_branch,reset bench,,,,,,,,r33_branch_reset.rst
